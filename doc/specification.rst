@@ -131,7 +131,9 @@ The queue depth follows from the hold-off rule of the issue port. The sequencer 
 Floorplan
 ---------
 
-The plan's trial outline was a core of 146 by 104 um, sized from the estimate below. The first synthesis came out at about twice the estimated area (run record 01), so the trial core used until RTL freeze is sized from the synthesized area instead: 185.004 by 132.03 um (3,426 sites by 489 rows), which placed at 52.3% utilization. At RTL freeze the outline is recomputed from the placed design at 54% and about 1.4 to 1, and then fixed.
+The plan's trial outline was a core of 146 by 104 um, sized from the estimate below. The first synthesis came out at about twice the estimated area (run record 01), so a trial core of 185.004 by 132.03 um was sized from the synthesized area, and the design placed on it at 52.3% utilization (run record 02).
+
+The RTL is frozen at the commit that fixed the outline below. From then on an RTL change needs a reason from a report, a review or a failing test. The outline is computed from the placed design of run record 02, whose standard cells, taps and macros cover 12,775 um2. At 54% that asks for 23,657 um2 of core, and at 1.4 to 1 for a core of 181.818 by 129.87 um (3,367 sites by 481 rows, 23,612 um2, 54.1%). With the 2.16 um margin on every side the die is 186.138 by 134.19 um, 24,978 um2.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +166,12 @@ The plan's trial outline was a core of 146 by 104 um, sized from the estimate be
    * - trial core
      - 185.004 by 132.03 um
      - 24,426 um2, 52.3% utilization as placed
+   * - core at RTL freeze
+     - 181.818 by 129.87 um
+     - 12,775 um2 / 0.54, 1.4 to 1
+   * - die at RTL freeze
+     - 186.138 by 134.19 um
+     - core plus 2.16 um on every side
 
 The register file is a column in the west third. The even copies stand one above the other on its west side, mirrored so that their pins face east, and the odd copies stand on its east side with their pins facing west, from north to south A, B, S. The macro column is 3 x 28 um plus two gaps of 6.56 um high and stands at the south end of the core, so the queue registers can spill into the band north of it. Between the two macro columns runs the spine, 28 um wide. Its 9,000 cells need about 1,500 um2, and 28 um over the column's height gives about 2,350 um2, so its local density stays under 65%. Queue registers may spill into bands north and south of the column. Both macros of a pair face the same part of the spine, because one declet of a decimal128 operand straddles the two halves. Each macro input has room for about five hold buffers. Copy S sits at the south end, above the store pins, and the load pins sit on the south edge below the spine.
 

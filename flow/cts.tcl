@@ -26,7 +26,9 @@ foreach macro [find_macros] {
 puts "Disconnected the clock pins of [dict size $macro_clocks] macros"
 
 # Clock trees
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+# Levels are balanced across the clock gates: without it, the 82 gated subtrees of run 03 spread the
+# clk arrivals over 160 ps and cost about 6,600 hold buffers.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -balance_levels \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -distance_between_buffers $buffer_distance -repair_clock_nets
 

@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization against the trial core
+# Utilization against the specified core
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -66,7 +66,7 @@ if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 }
 if {abs($core_area - $trial_area) > 0.01 * $trial_area} {
-  lappend problems [format "core %.0f um2 differs from the trial core %.0f um2" $core_area $trial_area]
+  lappend problems [format "core %.0f um2 differs from the specified core %.0f um2" $core_area $trial_area]
 }
 verdict utilization $problems [format "%.1f%% of %.0f um2 (target %.0f%% +- %.0f%%)" [expr {100 * $utilization}] \
   $trial_area [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]

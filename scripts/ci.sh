@@ -43,8 +43,8 @@ mkdir -p build/ci
 check model_self_test python3 model/test_model.py
 check model_fault expect_failure "failed" python3 model/test_model.py --self-check-fault
 
-# Testbench, mutants and coverage on the RTL
-check signoff_function signoff run signoff/dfu.toml --only lock,design,bench,mutants,goals --out build/signoff-ci
+# Testbench, coverage, mutants and goals on the RTL
+check signoff_function signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff-ci
 check mul_digits scripts/sim_mul_digits.sh
 check reset_x scripts/reset_x_sim.sh
 

@@ -1,8 +1,9 @@
 # Floorplan settings, lengths in um
 
-# Trial core and die
-set core_width 185.004
-set core_height 132.03
+# Core from the placed trial design (run 02: 12,775 um2 of standard cells, taps and macros) at 54%
+# utilization and 1.4 to 1: 481 rows of 0.27 um and 3,367 sites of 0.054 um
+set core_width 181.818
+set core_height 129.87
 set core_margin 2.16
 
 # Targets for the floorplan check

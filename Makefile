@@ -117,7 +117,7 @@ clean-dfu:
 
 # Clock tree to GDS
 
-.PHONY: cts route fill final signoff views
+.PHONY: cts route eco leakage fill final signoff views
 
 cts: place
 	$(call stage,cts,5_cts.odb,$(BUILD_DIR)/place.hash $(COMMON) flow/cts.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/floorplan.tcl,\
@@ -127,8 +127,16 @@ route: cts
 	$(call stage,route,6_route.odb,$(BUILD_DIR)/cts.hash $(COMMON) flow/route.tcl $(SETTINGS)/route.tcl $(SETTINGS)/cts.tcl,\
 	  $(OPENROAD) flow/route.tcl)
 
-fill: route
-	$(call stage,fill,final.odb,$(BUILD_DIR)/route.hash $(COMMON) flow/final.tcl,\
+eco: route
+	$(call stage,eco,6_eco.odb,$(BUILD_DIR)/route.hash $(COMMON) flow/reports.tcl flow/eco.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/route.tcl,\
+	  $(OPENROAD) flow/eco.tcl)
+
+leakage: eco
+	$(call stage,leakage,6_leakage.odb,$(BUILD_DIR)/eco.hash $(COMMON) flow/reports.tcl flow/leakage.tcl $(SETTINGS)/leakage.tcl,\
+	  $(OPENROAD) flow/leakage.tcl)
+
+fill: leakage
+	$(call stage,fill,final.odb,$(BUILD_DIR)/leakage.hash $(COMMON) flow/final.tcl,\
 	  $(OPENROAD) flow/final.tcl)
 
 # KLayout finds the LEFs in its .lyt relative to the DEF's folder, so the run-time copy is written
@@ -154,11 +162,13 @@ final: fill
 signoff: final
 	@failed=""; \
 	signoff run signoff/dfu.toml --out build/signoff-full || failed="$$failed signoff"; \
+	CHECK_DATABASE=$(BUILD_DIR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
 	scripts/scan_shift_sim.sh $(BUILD_DIR)/final.v || failed="$$failed scan_shift_sim"; \
 	scripts/reset_x_sim.sh $(BUILD_DIR)/final.v || failed="$$failed reset_x_sim"; \
 	openroad -python -no_splash -exit scripts/vt_count.py $(BUILD_DIR)/final.odb || failed="$$failed vt_count"; \
 	openroad -python -no_splash -exit scripts/check_m7_reservation.py $(BUILD_DIR)/final.odb || \
 	  failed="$$failed check_m7_reservation"; \
+	scripts/own_check_faults.sh || failed="$$failed own_check_faults"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 

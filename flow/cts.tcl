@@ -26,9 +26,7 @@ foreach macro [find_macros] {
 puts "Disconnected the clock pins of [dict size $macro_clocks] macros"
 
 # Clock trees
-# Levels are balanced across the clock gates: without it, the 82 gated subtrees of run 03 spread the
-# clk arrivals over 160 ps and cost about 6,600 hold buffers.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -balance_levels \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -distance_between_buffers $buffer_distance -repair_clock_nets
 
@@ -115,6 +113,86 @@ foreach macro [find_macros] {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Delay the early register leaves of clk. The tree builder balances the subtrees under the 82
+# clock gates only coarsely, which spread the register arrivals over 156 ps; each early leaf's
+# registers get their own chain of delay buffers until they lie near the late end.
+proc register_arrivals {clock corner} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set arrival [expr {[dict get $corners $corner] * 1e12}]
+    dict set found [sta::get_full_name $pin] [list [sta::sta_to_db_pin $pin] $arrival]
+  }
+  return $found
+}
+
+proc delay_early_leaves {target tolerance buffer_cell rounds} {
+  set block [ord::get_db_block]
+  set inserted 0
+  set steps {}
+  set before {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [register_arrivals clk slow]
+
+    # Delay of one buffer, as measured on each pin delayed in the last round
+    foreach {name count} $before {
+      set step [expr {([lindex [dict get $arrivals $name] 1] - [dict get $before_arrival $name]) / $count}]
+      dict set steps $name $step
+    }
+
+    # Early pins by leaf net
+    set groups {}
+    dict for {name entry} $arrivals {
+      lassign $entry pin arrival
+      if {$arrival < $target - $tolerance} {
+        dict lappend groups [[$pin getNet] getName] [list $pin $arrival $name]
+      }
+    }
+    set before {}
+    set before_arrival {}
+    set added 0
+    dict for {net members} $groups {
+      set pins [lmap member $members {lindex $member 0}]
+      set load_pins [lmap member $members {lindex $member 2}]
+      set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+      set step 0.0
+      foreach name $load_pins {
+        if {[dict exists $steps $name]} { set step [expr {max($step, [dict get $steps $name])}] }
+      }
+      set count [expr {$step > 1.0 ? max(1, int(($target - $mean) / $step)) : 1}]
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [$pin getAvgXY] found px py
+        set x [expr {$x + $px / [llength $pins]}]
+        set y [expr {$y + $py / [llength $pins]}]
+      }
+      set location [list [microns $x] [microns $y]]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $load_pins -location $location \
+          -buffer_name clkdly_$inserted -net_name clkdly_${inserted}_net
+        set net [[[lindex $pins 0] getNet] getName]
+        incr inserted
+        incr added
+      }
+      foreach member $members {
+        lappend before [lindex $member 2] $count
+        dict set before_arrival [lindex $member 2] [lindex $member 1]
+      }
+    }
+    estimate_parasitics -placement
+    set after [lsort -real [lmap entry [dict values [register_arrivals clk slow]] {lindex $entry 1}]]
+    puts [format "Leaf delay round %d: %d buffers, clk arrival min %.1f, max %.1f ps" $round $added \
+      [lindex $after 0] [lindex $after end]]
+    if {!$added} break
+  }
+  return $inserted
+}
+
+set latest [tcl::mathfunc::max {*}[lmap entry [dict values [register_arrivals clk slow]] {lindex $entry 1}]]
+set delay_cells [delay_early_leaves [expr {$latest - $leaf_delay_below_latest}] $leaf_delay_tolerance \
+  $leaf_delay_buffer $leaf_delay_rounds]
+puts "Inserted $delay_cells leaf delay cells"
 
 # Balance the two trees. Every AXI register exchanges data with the core, so the earlier clock
 # gets buffers at its root until the mean arrivals at the slow corner agree.

@@ -6,7 +6,6 @@ source $::env(PROJECT_ROOT)/flow/settings/cts.tcl
 source $::env(PROJECT_ROOT)/flow/settings/route.tcl
 open_stage 5_cts.odb
 
-set_thread_count $route_threads
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

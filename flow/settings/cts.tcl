@@ -10,6 +10,13 @@ set buffer_distance 30
 set macro_clock_pins {rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_R
 
+# Leaf delay: register leaves earlier than the latest by more than the sum of both get delay
+# cells up to the first figure below the latest
+set leaf_delay_below_latest 35
+set leaf_delay_tolerance 30
+set leaf_delay_buffer BUFx4_ASAP7_75t_R
+set leaf_delay_rounds 4
+
 # Delay cell between the two clocks' roots
 set balance_buffer BUFx2_ASAP7_75t_R
 set balance_tolerance 10

@@ -9,6 +9,5 @@ set setup_margin 0
 set hold_margin 10
 set max_utilization 80
 
-# Detailed route
-set route_threads 8
+# Antenna repair
 set antenna_iterations 5

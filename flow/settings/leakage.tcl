@@ -1,0 +1,8 @@
+# Leakage recovery settings, times in ps
+
+# A cell moves one flavour slower when its worst pin has this much setup slack
+set swap_margin 40
+
+# Swapped cells whose slack falls under this go back
+set final_margin 5
+set revert_rounds 6

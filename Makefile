@@ -124,7 +124,7 @@ cts: place
 	  $(OPENROAD) flow/cts.tcl)
 
 route: cts
-	$(call stage,route,6_route.odb,$(BUILD_DIR)/cts.hash $(COMMON) flow/route.tcl $(SETTINGS)/route.tcl $(SETTINGS)/cts.tcl,\
+	$(call stage,route,6_route.odb,$(BUILD_DIR)/cts.hash $(COMMON) flow/reports.tcl flow/route.tcl $(SETTINGS)/route.tcl $(SETTINGS)/cts.tcl,\
 	  $(OPENROAD) flow/route.tcl)
 
 eco: route

@@ -61,6 +61,7 @@ set nets_before [net_signatures]
 # Repair on extracted parasitics. The global router is kept in step so that the changed nets
 # get guides.
 global_route -start_incremental
+
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 detailed_placement

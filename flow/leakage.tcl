@@ -9,8 +9,19 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $sdc_func
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_eco.spef
+
+# Parasitics are read again after each batch of swaps, since a swapped cell's nets otherwise time
+# without their wires
+proc reload_parasitics {} {
+  global build_dir
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_eco.spef
+  }
+}
+reload_parasitics
+
+proc worst {corner kind} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind]]
 }
 
 proc flavor {master} {
@@ -52,74 +63,137 @@ proc cell_slack {inst} {
   return $worst
 }
 
-# Cells of the clock network keep their flavour, so the balanced tree stays as built
-proc on_clock {inst} {
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && [$pin isOutputSignal] && [$net getSigType] eq "CLOCK"} {
-      return 1
+# Cells of the clock network keep their flavour, so the balanced tree stays as built. Delay and
+# balancing cells added after the tree sit on nets of type SIGNAL, so the network is traced from
+# the clock ports through every buffer, inverter and clock gate.
+proc clock_network {} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets {}
+  foreach port {clk s_axi_aclk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {![$pin isInputSignal] || [dict exists $found [$inst getName]] || ![regexp {^(BUF|INV|ICG|HB)} $master]} {
+        continue
+      }
+      dict set found [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
     }
   }
-  return 0
+  return $found
 }
 
 puts "Before recovery"
 report_corners
 report_shares
-set start_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set start_wns [worst slow max]
+set start_hold [expr {min([worst slow min], [worst fast min])}]
+set floor [expr {min($start_wns, $final_margin)}]
 
-# One flavour step at a time, cells with the most slack first
+# One flavour step at a time
+set clock_cells [clock_network]
+puts "Clock network: [dict size $clock_cells] cells keep their flavour"
+set original {}
 foreach {from to} {SL L L R} {
-  set candidates {}
+  set swapped {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[$inst isBlock] || [flavor $master] ne $from || [on_clock $inst]} {
+    if {[$inst isBlock] || [flavor $master] ne $from || [dict exists $clock_cells [$inst getName]] ||
+        [[$inst getMaster] isSequential]} {
       continue
     }
     set target [regsub {_(SL|L|R)$} $master _$to]
     if {[get_lib_cells -quiet */$target] eq "" || [[ord::get_db] findMaster $target] eq "NULL"} {
       continue
     }
-    set slack [cell_slack $inst]
-    if {$slack > $swap_margin} {
-      lappend candidates [list [$inst getName] $master $target $slack]
+    if {[cell_slack $inst] > $swap_margin} {
+      dict set swapped [$inst getName] $master
     }
   }
-  set candidates [lsort -real -decreasing -index 3 $candidates]
-  puts "Step $from to $to: [llength $candidates] cells with more than $swap_margin ps"
-
-  foreach candidate $candidates {
-    lassign $candidate name master target
-    replace_cell [$block findInst $name] $target
+  dict for {name master} $swapped {
+    replace_cell [sta::find_instance $name] [regsub {_(SL|L|R)$} $master _$to]
+    if {![dict exists $original $name]} {
+      dict set original $name $master
+    }
   }
+  reload_parasitics
+  puts [format "Step %s to %s: %d cells with more than %d ps swapped, WNS %.1f ps" $from $to \
+    [dict size $swapped] $swap_margin [worst slow max]]
 
-  # Take back swaps on paths that fell under the margin, worst first
-  set swapped [dict create]
-  foreach candidate $candidates {
-    dict set swapped [lindex $candidate 0] [lindex $candidate 1]
-  }
+  # Take back swapped cells that fell under the margin
   for {set round 0} {$round < $revert_rounds} {incr round} {
-    set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
     set reverted 0
     dict for {name master} $swapped {
-      set inst [$block findInst $name]
-      if {[cell_slack $inst] < $final_margin} {
-        replace_cell $inst $master
+      if {[cell_slack [$block findInst $name]] < $final_margin} {
+        replace_cell [sta::find_instance $name] $master
         dict unset swapped $name
         incr reverted
       }
     }
-    puts [format "Step %s to %s, round %d: WNS %.1f ps, %d swaps taken back, %d kept" $from $to $round $wns \
-      $reverted [dict size $swapped]]
     if {!$reverted} {
       break
     }
+    reload_parasitics
+    puts [format "Step %s to %s, round %d: %d swaps taken back, WNS %.1f ps" $from $to $round $reverted \
+      [worst slow max]]
+  }
+
+  # Swaps also change the load on drivers that kept their flavour. Take back the swapped cells on
+  # and beside the worst paths until the slack is back.
+  for {set round 0} {$round < $path_rounds && [worst slow max] < $floor} {incr round} {
+    set reverted 0
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count $paths_per_round \
+                    -slack_max $floor] {
+      foreach point [get_property $path points] {
+        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set near [list $inst]
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend near {*}[lmap load [[$pin getNet] getITerms] {$load getInst}]
+          }
+        }
+        foreach cell $near {
+          set name [$cell getName]
+          if {[dict exists $swapped $name]} {
+            replace_cell [sta::find_instance $name] [dict get $swapped $name]
+            dict unset swapped $name
+            incr reverted
+          }
+        }
+      }
+    }
+    if {!$reverted} {
+      break
+    }
+    reload_parasitics
+    puts [format "Step %s to %s, path round %d: %d swaps taken back, WNS %.1f ps" $from $to $round $reverted \
+      [worst slow max]]
   }
 }
 
-set end_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-if {$end_wns < min($start_wns, $final_margin) - 0.5} {
-  error [format "setup WNS fell from %.1f to %.1f ps" $start_wns $end_wns]
+# Keep the recovery only if setup and hold are no worse than before it
+set end_wns [worst slow max]
+set end_hold [expr {min([worst slow min], [worst fast min])}]
+if {$end_wns < $floor - 0.5 || $end_hold < min($start_hold, 0) - 0.5} {
+  puts [format "Leakage recovery FAILED: setup WNS %.1f ps (floor %.1f), hold WNS %.1f ps (from %.1f);\
+    every cell gets its first flavour back" $end_wns $floor $end_hold $start_hold]
+  dict for {name master} $original {
+    replace_cell [sta::find_instance $name] $master
+  }
+  reload_parasitics
 }
 
 puts "After recovery"

@@ -1,6 +1,7 @@
 # Routing stage
 
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/reports.tcl
 source $::env(PROJECT_ROOT)/flow/settings/floorplan.tcl
 source $::env(PROJECT_ROOT)/flow/settings/cts.tcl
 source $::env(PROJECT_ROOT)/flow/settings/route.tcl
@@ -19,38 +20,53 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 read_sdc $sdc_func
 
+# Buffer the scan enable. The functional SDC holds scan_en at 0, so buffer_ports and the repairs
+# before routing never saw its 9,151 loads on the port.
+set scan_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+lassign [[lindex [$scan_net getBTerms] 0] getFirstPinLocation] found x y
+insert_buffer -buffer_cell $port_buffer -net [$scan_net getName] -location [list [microns $x] [microns $y]] \
+  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+unset_case_analysis [get_ports scan_en]
+repair_design -max_utilization $max_utilization
+set_case_analysis 0 [get_ports scan_en]
+
+# One tie cell for each constant input. Synthesis left 16 tie cells driving 741 pins across the
+# multiplier, with input slews near 570 ps.
+foreach {cell port} $tie_cells {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation $tie_separation $library/$cell/$port
+}
+detailed_placement
+check_placement -verbose
+
 # Global route
-proc report_corners {} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "Corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
+pin_access
+
+# Resistance-aware layer assignment, with the most critical tenth of the nets routed first. On the
+# tree of run 04 it took the slow-corner WNS at global route from -151 to -39 ps and TNS from
+# -56.6 to -6.3 ns, since the plain router left long critical nets on M2 and M3. Incremental
+# global routing stops with GRT-0229 in this mode, so each repair is followed by a full route.
+proc route_globally {report} {
+  global build_dir critical_nets_percentage
+  global_route -resistance_aware -critical_nets_percentage $critical_nets_percentage \
+    -congestion_report_file $build_dir/$report -verbose
+  estimate_parasitics -global_routing
 }
 
-pin_access
-global_route -congestion_report_file $build_dir/6_congestion.rpt -verbose
-estimate_parasitics -global_routing
+route_globally 6_congestion.rpt
 puts "Timing at global route"
 report_corners
 
 # Repair on global-route parasitics
 repair_design -max_utilization $max_utilization
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/6_congestion_design.rpt
-estimate_parasitics -global_routing
+route_globally 6_congestion_design.rpt
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/6_congestion_timing.rpt
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
+route_globally 6_congestion_timing.rpt
 puts "Timing after repair at global route"
 report_corners
 

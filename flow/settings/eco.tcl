@@ -3,3 +3,4 @@
 # Margins over the flow's extraction, which sign-off repeats with its own
 set eco_setup_margin 5
 set eco_hold_margin 5
+

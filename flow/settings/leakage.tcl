@@ -6,3 +6,7 @@ set swap_margin 40
 # Swapped cells whose slack falls under this go back
 set final_margin 5
 set revert_rounds 6
+
+# Rounds of take-backs along the worst paths
+set path_rounds 20
+set paths_per_round 100

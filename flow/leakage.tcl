@@ -103,7 +103,6 @@ set floor [expr {min($start_wns, $final_margin)}]
 # One flavour step at a time
 set clock_cells [clock_network]
 puts "Clock network: [dict size $clock_cells] cells keep their flavour"
-set original {}
 foreach {from to} {SL L L R} {
   set swapped {}
   foreach inst [$block getInsts] {
@@ -122,9 +121,6 @@ foreach {from to} {SL L L R} {
   }
   dict for {name master} $swapped {
     replace_cell [sta::find_instance $name] [regsub {_(SL|L|R)$} $master _$to]
-    if {![dict exists $original $name]} {
-      dict set original $name $master
-    }
   }
   reload_parasitics
   puts [format "Step %s to %s: %d cells with more than %d ps swapped, WNS %.1f ps" $from $to \
@@ -182,18 +178,18 @@ foreach {from to} {SL L L R} {
     puts [format "Step %s to %s, path round %d: %d swaps taken back, WNS %.1f ps" $from $to $round $reverted \
       [worst slow max]]
   }
-}
 
-# Keep the recovery only if setup and hold are no worse than before it
-set end_wns [worst slow max]
-set end_hold [expr {min([worst slow min], [worst fast min])}]
-if {$end_wns < $floor - 0.5 || $end_hold < min($start_hold, 0) - 0.5} {
-  puts [format "Leakage recovery FAILED: setup WNS %.1f ps (floor %.1f), hold WNS %.1f ps (from %.1f);\
-    every cell gets its first flavour back" $end_wns $floor $end_hold $start_hold]
-  dict for {name master} $original {
-    replace_cell [sta::find_instance $name] $master
+  # Keep the step only if setup and hold are no worse than before it
+  set end_wns [worst slow max]
+  set end_hold [expr {min([worst slow min], [worst fast min])}]
+  if {$end_wns < $floor - 0.5 || $end_hold < min($start_hold, 0) - 0.5} {
+    puts [format "Step %s to %s FAILED: setup WNS %.1f ps (floor %.1f), hold WNS %.1f ps (from %.1f),\
+      so its %d swaps are taken back" $from $to $end_wns $floor $end_hold $start_hold [dict size $swapped]]
+    dict for {name master} $swapped {
+      replace_cell [sta::find_instance $name] $master
+    }
+    reload_parasitics
   }
-  reload_parasitics
 }
 
 puts "After recovery"

@@ -58,10 +58,10 @@ report_corners
 set cells_before [cell_signatures]
 set nets_before [net_signatures]
 
-# Repair on extracted parasitics. The global router is kept in step so that the changed nets
-# get guides.
-global_route -start_incremental
-
+# Repair on extracted parasitics. No global route is loaded here: after read_db, an incremental
+# global route holds no routes, and repair_timing then stops with RSZ-0074 on the first net it
+# buffers. Slew is repaired first: 52 pins read over the limit on the extracted wires of run 05.
+repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 detailed_placement
@@ -98,7 +98,9 @@ set added [expr {[dict size $cells_after] - [llength [lmap name [dict keys $cell
 }]]}]
 puts "ECO: $added cells added, [dict size $touched] nets touched, $unrouted of them unrouted"
 
-global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
+# Guides for the unrouted nets, from a full global route as in the route stage
+global_route -resistance_aware -critical_nets_percentage $critical_nets_percentage \
+  -congestion_report_file $build_dir/6_eco_congestion.rpt
 global_connect
 
 # Detailed route of the unrouted nets

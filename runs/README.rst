@@ -62,7 +62,7 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 11,257 cells, 52.3% utilization
      - 02_trial_placement.rst
    * - clock tree and global route
-     - this commit
+     - f22e422
      - global route after repair; detailed route not completed
      - -25.0
      - -280.5
@@ -72,3 +72,25 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 98,613 movable after cts
      - 13,406 cells, 55% utilization
      - 03_clock_tree.rst
+   * - frozen outline, clock tree with leaf delay cells
+     - 9abfb41
+     - clock tree, repaired
+     - -4.8
+     - -57.4
+     - +5.9
+     - 
+     - not routed
+     - 3,836 hold buffers, 246 leaf delay cells
+     - 13,375 cells, 57% utilization
+     - 04_clock_skew.rst
+   * - first detailed route, sign-off before the eco stage
+     - baaa7e8
+     - routed, filled, GDS, full sign-off
+     - -22.7
+     - -392.7
+     - -1.2
+     - 0
+     - 0 router, 0 DRC
+     - 96,876 placed
+     - 11,985 cells, 57.2% utilization
+     - 05_first_route.rst

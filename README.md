@@ -2,40 +2,46 @@
 
 Suwon-DFU is the decimal floating-point unit of one core of an eight-core server processor. It executes decimal64 and decimal128 add, subtract, compare, quantize, multiply and divide in IEEE 754-2008 densely packed decimal, bit-exact against its reference model under eight rounding attributes, and holds the core's 128 physical decimal registers for two SMT threads in six 64x64 register-file macros. It is built as one flat ASAP7 macro, top and sign-off level `dfu`, for 960 MHz at the slow corner.
 
-![Placed layout, cells coloured by unit: register file blue, multiplier/divider orange, add pipeline green, sequencer magenta, AXI yellow, macros outlined in red](doc/img/placed.png)
+![Routed layout, cells coloured by unit: register file blue, multiplier/divider orange, add pipeline green, sequencer magenta, AXI yellow, macros outlined in red](doc/img/layout.png)
 
-The picture is drawn by `flow/draw_layout.py` from the placed database of run 02 (commit 5792c0f).
+The picture is drawn by `flow/draw_layout.py` from the database named under it in the status table.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through detailed placement are complete at full size. Clock tree, routing, GDS and the full sign-off run are not done yet, so every layout, timing and power target below is open.
+The design is **not signed off**. The RTL is frozen (see the specification, section Floorplan). The flow runs from RTL to a routed, filled GDS (`make final`), and `make signoff` runs the sign-off command and the project's own checks on it. Every miss stands in `signoff/pending` with its figure and cause.
 
-| Target (specification) | Measured | Run, commit |
+All figures below come from one sign-off run, `signoff run signoff/dfu.toml` (signoff 1.6d), on run 05: the routed and filled database of the flow at commit baaa7e8 before its `eco` and `leakage` stages (records in `runs/`). Verdict SIGNOFF FAIL: 26 checks pass, `slack` and `electrical` fail, and `record` has no row yet. The layout picture is of the same database.
+
+| Target (specification) | Measured | Run |
 |---|---|---|
-| function: bit-exact against the model, 11 bench runs | 11 of 11 pass, `signoff run --only lock,design,bench` PASS in 51 s | 5792c0f |
-| mutants: 85% of 30, 70% of 20 in control | PASS, 30 of 30 and 20 of 20 caught | this commit |
-| coverage: 90% lines and branches | PASS (not yet required before RTL freeze) | 5792c0f |
-| add issue interval 1 | 1.000 | bench workload, 5792c0f |
-| multiply: (I - 1) x D below 16 and 34 | D = 2: mul64 8 -> 14, mul128 17 -> 32 | bench workload, 5792c0f |
-| divide: 2 cycles a quotient digit | (72 - 36) / 18 = 2.0 | bench workload, 5792c0f |
-| about 48,000 placed cells | 90,127 placed cells plus 3,792 taps (missed; see runs/01) | run 02, 5792c0f |
-| setup at SS, 1041.6 ps, trial netlist within 5% of the period | -3.7 ps WNS, -13.1 ps TNS after placement, ideal clocks | run 02, 5792c0f |
-| hold at FF | -4.2 ps before hold repair, ideal clocks | run 02, 5792c0f |
-| utilization 54%, aspect 1.4 to 1 | 52.3%, 1.401 on the trial core of 185.004 x 132.03 um | run 02, 5792c0f |
-| spine local density under 65% | 54.8% | run 02, 5792c0f |
-| global-route overflow | 0 | run 02, 5792c0f |
-| Vt mix: SLVT at most 35%, RVT at least 30% | 30.5% SLVT, 59.7% RVT after placement, before recovery | run 02, 5792c0f |
-| routing on M1 to M7, every third M7 track free | not routed; the placed database has no block shape on the 986 reserved tracks | run 02, 5792c0f |
-| static IR drop within 2% | not run | |
-| DRC, LVS, antennas, extracted timing in both modes | not run | |
+| function: bit-exact against the model, 11 bench runs | bench 15 of 15 items, gatesim 22 of 22 (synthesized and final netlist, 3 random starts and all ones) | run 05 sign-off |
+| coverage: 90% lines and branches | 100% lines, 98.9% branches | run 05 sign-off, also in CI |
+| mutants: 85% of 30, 70% of 20 in control | 100%, 100% | run 05 sign-off |
+| equivalence, RTL match, structure, crossings | pass (scan compared with scan_en = 0) | run 05 sign-off |
+| add issue interval 1; (I - 1) x D below 16 and 34; divide 2 cycles a digit | 1.0; 14 and 32 at D = 2; 2.0 | run 05 sign-off |
+| about 48,000 placed cells, at most 1.5 x 96,000 synthesized | 96,876 placed (missed), 83,279 logic cells synthesized | run 05 sign-off |
+| setup at SS, 1041.6 ps, func | **-22.7 ps**, 43 of 18,662 endpoints, -392.7 ps total (divider remainder, bypass) | run 05 sign-off |
+| hold at FF | **-1.2 ps** on one macro write-data pin; SS +6.9 ps | run 05 sign-off |
+| shift mode, 10 ns | setup +5.33 ns at SS, hold -1.2 ps at FF (the same macro pin) | run 05 sign-off |
+| slew, capacitance, fanout | **52 pins** over the 320 ps slew limit at SS (16 at TT, 21 at FF) | run 05 sign-off |
+| clock slew at TT under 60 ps; port registers near the mean | 43.3 ps; port skew 42.7 ps, clock skew 74.4 ps | run 05 sign-off |
+| utilization 54%, aspect 1.4 to 1 (placed) | 54.0%, 1.400; 57.2% after the tree and repairs | run 04 placement, run 05 sign-off |
+| die | 186.138 x 134.19 um (24,978 um2), core 181.818 x 129.87 um | RTL freeze, commit d246540 |
+| routing on M1 to M7, every third M7 track free | 0 router violations, 0 opens and shorts, 567,324 um of wire; no shape on the 970 reserved tracks | run 05 sign-off, own M7 check |
+| DRC, LVS | 0 violations (26,602 markers in rules that stock blocks break too); LVS pass (no ASAP7 deck: metal traced to pins) | run 05 sign-off |
+| static IR drop within 2% at SS, 1.5 mW a macro | 12.58 mV, 1.996% (estimate: the macro's view is typical only) | run 05 sign-off |
+| power on the workload | 49.1 mW at SS, 40.9 mW of it in the six macros' typical-only view (estimate) | run 05 sign-off |
+| Vt mix: SLVT at most 35%, RVT at least 30% | 29.1% SLVT, 8.9% LVT, 62.0% RVT (before leakage recovery) | run 05, own Vt count |
 
 ## Using the repository
 
-You need the tools of the machine image: `signoff` (the project's sign-off command), OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. `scripts/install_deps.sh` installs the Debian packages that the scripts call and checks that the rest are present.
+You need the tools of the machine image: `signoff` (the project's sign-off command, which judges every target it measures), OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. `scripts/install_deps.sh` installs the Debian packages that the scripts call and checks that the rest are present.
 
-The test command is `make ci`. It runs the reference model's self-test, `signoff run signoff/dfu.toml --only lock,design,bench,mutants,goals` (the throughput goals are formulas of the bench figures), the MUL_DIGITS 2 and 8 simulation, the four-state reset simulation, the flow through global placement and scan stitching (`make ci-place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the stitched database, then legalization (`make place`) and the floorplan check with its bad inputs on the placed database. A clean clone took about 35 minutes at 6 threads. It ends with `N passed, M failed`. `.ci/run` calls it.
+The test command is `make ci`. It runs the reference model's self-test, `signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants,goals` (coverage is part of CI from RTL freeze on; the throughput goals are formulas of the bench figures), the MUL_DIGITS 2 and 8 simulation, the four-state reset simulation, the flow through global placement and scan stitching (`make ci-place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the stitched database, then legalization (`make place`) and the floorplan check with its bad inputs on the placed database. A clean clone of commit d246540 passed every check in about 33 minutes at 4 threads. It ends with `N passed, M failed`. `.ci/run` installs the Debian packages (`scripts/install_deps.sh`) and calls it.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `stitch`, `place`, `reports`. Each stage saves its database under `build/dfu/` and is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
+Flow targets, in order: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `stitch`, `place`, `cts`, `route`, `eco`, `leakage`, `fill`, `final` (GDS), `views` (Liberty per corner, LEF, netlist). Each stage saves its database under `build/dfu/` and is redone only when the content of its inputs changes. `build/` may be a link to a cache folder. `THREADS` sets the thread count (default 8); results repeat exactly only at a fixed count.
+
+`make signoff` rebuilds every stage that is out of date, from a clean checkout all the way to GDS, then runs `signoff run signoff/dfu.toml` and the project's own checks: the floorplan check on the placed database (utilization, aspect ratio, halos, pin edges, macro orientation, scan flops, routing layers, M7 reservation), the scan shift simulation through all 16 chains of the final netlist, the four-state reset simulation of the final netlist, the Vt count, the check that no shape of the block lies on a reserved M7 track, and `scripts/own_check_faults.sh`, which feeds each own check a bad input that it must fail. It takes a few hours, so it runs outside CI.
 
 `dfu` is the only level, with no hardened partition, so there is no flat timing across levels to check.
 
@@ -48,7 +54,10 @@ Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `stitch`, `place
 
 ## Open items
 
-- Clock tree, routing, fill, GDS, the hand-off views and the full `signoff run` in both modes.
-- Size: 90,127 placed cells against the planned 48,000. The register file's bypass muxes and the multiplier's carry-save tree are the largest parts after the divider rewrite.
-- The unit regions of the floorplan (add pipeline north-east, multiplier/divider south-east) are not enforced by fences, and the placer spreads the multiplier/divider into the spine.
-- Coverage is run but not yet part of CI; it joins at RTL freeze.
+Each miss of the last sign-off run stands in `signoff/pending`.
+
+- Setup at SS (-22.7 ps), one hold pin at FF (-1.2 ps) and 52 slew pins on run 05. The `eco` stage repairs slew, setup and hold on the extracted database and routes the touched nets again; its run had not finished a sign-off when this was written.
+- Leakage recovery (`leakage` stage) has run only in trials on the clock-tree database. It keeps SL to L swaps and took back L to R, which moved the worst slack by 1.9 ps.
+- Size: 96,876 placed cells against the planned 48,000. The register file's bypass muxes and the multiplier's carry-save tree are the largest parts.
+- The unit regions of the floorplan are not fenced, and the placer spreads the multiplier/divider into the spine (see the picture).
+- The IR drop of 1.996% leaves 0.02 mV of margin, and rests on the macro's typical-only view.

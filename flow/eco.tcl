@@ -27,7 +27,7 @@ proc extract_and_read {name} {
   }
 }
 
-# Signature of every cell and every signal net, to find what the repair touched
+# Signature of every cell, to count what the repair changed
 proc cell_signatures {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -36,27 +36,12 @@ proc cell_signatures {} {
   return $cells
 }
 
-proc net_signatures {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins [lsort [lmap pin [$net getITerms] {
-      string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]
-    }]]
-    dict set nets [$net getName] $pins
-  }
-  return $nets
-}
-
 # Timing on the router's wires
 extract_and_read 6_eco_start
 puts "Timing on the routed database, extracted"
 report_corners
 
 set cells_before [cell_signatures]
-set nets_before [net_signatures]
 
 # Repair on extracted parasitics. No global route is loaded here: after read_db, an incremental
 # global route holds no routes, and repair_timing then stops with RSZ-0074 on the first net it
@@ -67,43 +52,29 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilizat
 detailed_placement
 check_placement -verbose
 
-# Unroute every net whose pins changed or whose cells were resized or moved
-set touched {}
+# Count what the repair changed
+set touched 0
 set cells_after [cell_signatures]
 dict for {name signature} $cells_after {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $signature} {
-    foreach pin [[$block findInst $name] getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
-    }
+    incr touched
   }
 }
-dict for {name pins} [net_signatures] {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-set unrouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-set added [expr {[dict size $cells_after] - [llength [lmap name [dict keys $cells_after] {
-  if {[dict exists $cells_before $name]} { set name } else { continue }
-}]]}]
-puts "ECO: $added cells added, [dict size $touched] nets touched, $unrouted of them unrouted"
+puts "ECO: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added, $touched cells new or changed"
 
-# Guides for the unrouted nets, from a full global route as in the route stage
+# Route again from scratch. With the old wires kept and fresh guides, the detailed router read
+# 1.7 million violations in its first pass of run 05's eco (routing only the 480 touched nets).
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -resistance_aware -critical_nets_percentage $critical_nets_percentage \
   -congestion_report_file $build_dir/6_eco_congestion.rpt
 global_connect
+repair_antennas -iterations $antenna_iterations
 
-# Detailed route of the unrouted nets
+# Detailed route
 detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/6_eco_antennas.rpt
 

@@ -68,4 +68,4 @@ The database was filled and streamed to GDS without the ``eco`` and ``leakage`` 
 
 Every other check passed: function (bench, coverage, mutants, gatesim, goals), logic (size, equiv, rtl, structure, crossings), layout (placement, macros, grid, routing, power, ir), decks (drc, lvs) and timing (corners, parasitics, clocks, sdc, constrained, exceptions). Main figures: clock slew 43.3 ps at TT, clock skew 74.4 ps, port skew 42.7 ps, power 49.1 mW on the workload at SS (40.9 mW of it in the macros' typical view), IR drop 12.58 mV (1.996%), 0 router and DRC violations, 26,602 markers in rules that stock blocks break too. The project's own checks on the same database passed: the Vt count (29.1% SLVT, 8.9% LVT, 62.0% RVT), the M7 reservation check (no shape on the 970 reserved tracks) and the scan shift simulation through all 16 chains.
 
-The slew misses are nets that the global-route estimate read short. The ``eco`` stage now runs ``repair_design`` before ``repair_timing`` on the extracted parasitics. Its first attempt stopped with RSZ-0074 because an incremental global route after ``read_db`` holds no routes for the buffer placer; the stage now repairs without a global route loaded and builds the guides with one full global route afterwards.
+The slew misses are nets that the global-route estimate read short. The ``eco`` stage now runs ``repair_design`` before ``repair_timing`` on the extracted parasitics. Its first attempt stopped with RSZ-0074 because an incremental global route after ``read_db`` holds no routes for the buffer placer. The second repaired without a global route loaded (18 slew nets with 9 buffers, 30 cells resized for setup to +5.6 ps, 37 hold buffers to +5.1 ps, on the flow's extraction), unrouted the 480 touched nets and built guides with a full global route, but the detailed router then read 1,723,486 violations at 70% of its first pass, with the old wires kept, and was stopped. The stage now removes every signal wire after the repair and routes the whole design again, which the route stage does in about 50 minutes.

@@ -94,3 +94,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 96,876 placed
      - 11,985 cells, 57.2% utilization
      - 05_first_route.rst
+   * - ECO on the routed database, full reroute
+     - f0c0ada
+     - routed again, filled, GDS, full sign-off
+     - -36.3
+     - -67.1
+     - -8.3
+     - 0
+     - 0 router, 0 DRC
+     - 96,922 placed
+     - 11,989 cells, 57.2% utilization
+     - 06_eco.rst

@@ -10,28 +10,30 @@ The picture is drawn by `flow/draw_layout.py` from the database named under it i
 
 The design is **not signed off**. The RTL is frozen (see the specification, section Floorplan). The flow runs from RTL to a routed, filled GDS (`make final`), and `make signoff` runs the sign-off command and the project's own checks on it. Every miss stands in `signoff/pending` with its figure and cause.
 
-All figures below come from one sign-off run, `signoff run signoff/dfu.toml` (signoff 1.6d), on run 05: the routed and filled database of the flow at commit baaa7e8 before its `eco` and `leakage` stages (records in `runs/`). Verdict SIGNOFF FAIL: 26 checks pass, `slack` and `electrical` fail, and `record` has no row yet. The layout picture is of the same database.
+Figures come from `signoff run signoff/dfu.toml` (signoff 1.6d) on two databases of the flow (records in `runs/`): run 05, routed and filled before the `eco` and `leakage` stages (flow of commit baaa7e8), and run 06, after the `eco` stage of commit f0c0ada (recorded in `runs/signoff.csv`). Both runs end SIGNOFF FAIL with 26 checks passing; `slack` and `electrical` fail. The layout picture is of run 05.
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Run 05, before the ECO | Run 06, after the ECO |
 |---|---|---|
-| function: bit-exact against the model, 11 bench runs | bench 15 of 15 items, gatesim 22 of 22 (synthesized and final netlist, 3 random starts and all ones) | run 05 sign-off |
-| coverage: 90% lines and branches | 100% lines, 98.9% branches | run 05 sign-off, also in CI |
-| mutants: 85% of 30, 70% of 20 in control | 100%, 100% | run 05 sign-off |
-| equivalence, RTL match, structure, crossings | pass (scan compared with scan_en = 0) | run 05 sign-off |
-| add issue interval 1; (I - 1) x D below 16 and 34; divide 2 cycles a digit | 1.0; 14 and 32 at D = 2; 2.0 | run 05 sign-off |
-| about 48,000 placed cells, at most 1.5 x 96,000 synthesized | 96,876 placed (missed), 83,279 logic cells synthesized | run 05 sign-off |
-| setup at SS, 1041.6 ps, func | **-22.7 ps**, 43 of 18,662 endpoints, -392.7 ps total (divider remainder, bypass) | run 05 sign-off |
-| hold at FF | **-1.2 ps** on one macro write-data pin; SS +6.9 ps | run 05 sign-off |
-| shift mode, 10 ns | setup +5.33 ns at SS, hold -1.2 ps at FF (the same macro pin) | run 05 sign-off |
-| slew, capacitance, fanout | **52 pins** over the 320 ps slew limit at SS (16 at TT, 21 at FF) | run 05 sign-off |
-| clock slew at TT under 60 ps; port registers near the mean | 43.3 ps; port skew 42.7 ps, clock skew 74.4 ps | run 05 sign-off |
-| utilization 54%, aspect 1.4 to 1 (placed) | 54.0%, 1.400; 57.2% after the tree and repairs | run 04 placement, run 05 sign-off |
-| die | 186.138 x 134.19 um (24,978 um2), core 181.818 x 129.87 um | RTL freeze, commit d246540 |
-| routing on M1 to M7, every third M7 track free | 0 router violations, 0 opens and shorts, 567,324 um of wire; no shape on the 970 reserved tracks | run 05 sign-off, own M7 check |
-| DRC, LVS | 0 violations (26,602 markers in rules that stock blocks break too); LVS pass (no ASAP7 deck: metal traced to pins) | run 05 sign-off |
-| static IR drop within 2% at SS, 1.5 mW a macro | 12.58 mV, 1.996% (estimate: the macro's view is typical only) | run 05 sign-off |
-| power on the workload | 49.1 mW at SS, 40.9 mW of it in the six macros' typical-only view (estimate) | run 05 sign-off |
-| Vt mix: SLVT at most 35%, RVT at least 30% | 29.1% SLVT, 8.9% LVT, 62.0% RVT (before leakage recovery) | run 05, own Vt count |
+| function: bit-exact against the model | bench 15 of 15, gatesim 22 of 22 | the same |
+| coverage: 90% lines and branches | 100% lines, 98.9% branches (also in CI) | the same |
+| mutants: 85% of 30, 70% of 20 in control | 100%, 100% | the same |
+| equivalence, RTL match, structure, crossings | pass (scan compared with scan_en = 0) | pass |
+| add interval 1; (I - 1) x D below 16 and 34; divide 2 cycles a digit | 1.0; 14 and 32 at D = 2; 2.0 | the same |
+| about 48,000 placed cells; synthesized at most 1.5 x 96,000 | 96,876 placed (missed); 83,279 logic cells | 96,922 placed |
+| setup at SS, 1041.6 ps | **-22.7 ps**, 43 endpoints, -392.7 ps in all | **-36.3 ps**, 12 endpoints, -67 ps in all |
+| hold at FF (and TT) | **-1.2 ps** on one macro write-data pin | **-8.3 ps** (TT -3.3 ps) on one scan-in pin |
+| shift mode, 10 ns | setup +5.33 ns, hold as in func | setup +5.32 ns, hold as in func |
+| slew, capacitance, fanout | **52 pins** over 320 ps at SS | **34 pins** over 320 ps at SS |
+| clock slew at TT under 60 ps; port registers near the mean | 43.3 ps; port skew 42.7 ps, clock skew 74.4 ps | 43.9 ps; 40.9 ps, 73.7 ps |
+| utilization 54%, aspect 1.4 to 1 | 54.0%, 1.400 placed (run 04); 57.2% after the tree and repairs | 57.2% |
+| die | 186.138 x 134.19 um (24,978 um2), core 181.818 x 129.87 um | the same |
+| routing on M1 to M7, every third M7 track free | 0 router violations, no open or short; no shape on the 970 reserved tracks (own check) | 0 router violations |
+| DRC, LVS | 0 violations (markers of stock-block rules aside), LVS pass | the same |
+| static IR drop within 2% at SS, 1.5 mW a macro | 12.58 mV, 1.996% (estimate: typical-only macro view) | 12.58 mV, 1.997% |
+| power on the workload, SS | 49.1 mW, 40.9 mW of it in the macros' typical-only view (estimate), leakage 2.70 mW | 49.1 mW, leakage 2.70 mW |
+| Vt mix: SLVT at most 35%, RVT at least 30% | 29.1% SLVT, 8.9% LVT, 62.0% RVT (own Vt count) | before the leakage stage |
+
+The `leakage` stage then ran on run 06 and kept its setup slack: 4.7% SLVT, 10.1% LVT, 85.2% RVT. The sign-off of that final database had not finished when this was written.
 
 ## Using the repository
 
@@ -56,8 +58,10 @@ Flow targets, in order: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `stitch
 
 Each miss of the last sign-off run stands in `signoff/pending`.
 
-- Setup at SS (-22.7 ps), one hold pin at FF (-1.2 ps) and 52 slew pins on run 05. The `eco` stage repairs slew, setup and hold on the extracted database and routes the touched nets again; its run had not finished a sign-off when this was written.
-- Leakage recovery (`leakage` stage) has run only in trials on the clock-tree database. It keeps SL to L swaps and took back L to R, which moved the worst slack by 1.9 ps.
-- Size: 96,876 placed cells against the planned 48,000. The register file's bypass muxes and the multiplier's carry-save tree are the largest parts.
+- Timing is not closed. The ECO round (run 06) cut the setup miss from -392.7 to -67 ps in all but left -36.3 ps at the worst endpoint and a -8.3 ps hold miss, because routing the whole design again moved the repaired wires. A round that keeps the untouched wires is needed; the first such attempt stopped at 1.7 million router violations, and its cause is not found.
+- 34 slew pins at SS after the ECO.
+- Size: about 96,900 placed cells against the planned 48,000. The register file's bypass muxes and the multiplier's carry-save tree are the largest parts.
 - The unit regions of the floorplan are not fenced, and the placer spreads the multiplier/divider into the spine (see the picture).
-- The IR drop of 1.996% leaves 0.02 mV of margin, and rests on the macro's typical-only view.
+- The IR drop of 1.997% leaves 0.02 mV of margin, and rests on the macro's typical-only view.
+- The hand-off views (`make views`) were not built; the abstract LEF is written with its occupied layers bloated, which would cover the reserved M7 tracks.
+- `make signoff` was not run in one piece from a clean checkout; its stages ran as `make final` (runs 04 to 06), with the sign-off command and the own checks run on the results.

@@ -34,4 +34,4 @@ The ``record`` failure was the pending row for the missing runs/signoff.csv, whi
 Leakage recovery
 ----------------
 
-The ``leakage`` stage then ran on the ECO database with the same extraction. The SL to L step swapped 23,000 cells and took 260 back, the L to R step swapped 24,904 and took 2,268 back. The worst setup slack stayed at -36.3 ps; TNS moved from -64.2 to -71.2 ps and FF hold from -8.3 to -8.6 ps (the flow's extraction), within the stage's 0.5 ps rule on the worst slack. The shares went from 29.1% SLVT, 8.9% LVT, 62.0% RVT to 4.7%, 10.1% and 85.2%.
+The ``leakage`` stage then ran on the ECO database with the same extraction. The SL to L step swapped 23,978 cells and took 260 back, the L to R step swapped 24,904 and took 2,268 back. The worst setup slack stayed at -36.3 ps; TNS moved from -64.2 to -71.2 ps and FF hold from -8.3 to -8.6 ps (the flow's extraction), within the stage's 0.5 ps rule on the worst slack. The shares went from 29.1% SLVT, 8.9% LVT, 62.0% RVT to 4.7%, 10.1% and 85.2%.

@@ -20,7 +20,7 @@ The repair met its margins on the old wires, and the total setup miss fell from 
 Sign-off
 --------
 
-The ECO database was filled and streamed without the ``leakage`` stage, and ``signoff run signoff/dfu.toml -j 8 --record`` ran on it in 19 minutes (figures in runs/signoff.csv):
+The ECO database was filled and streamed without the ``leakage`` stage, and ``signoff run signoff/dfu.toml -j 8 --record`` ran on it in 19 minutes:
 
 .. code-block:: text
 
@@ -35,3 +35,5 @@ Leakage recovery
 ----------------
 
 The ``leakage`` stage then ran on the ECO database with the same extraction. The SL to L step swapped 23,978 cells and took 260 back, the L to R step swapped 24,904 and took 2,268 back. The worst setup slack stayed at -36.3 ps; TNS moved from -64.2 to -71.2 ps and FF hold from -8.3 to -8.6 ps (the flow's extraction), within the stage's 0.5 ps rule on the worst slack. The shares went from 29.1% SLVT, 8.9% LVT, 62.0% RVT to 4.7%, 10.1% and 85.2%.
+
+Sign-off of the final database (eco, leakage, fill, GDS through ``make final``), ``signoff run signoff/dfu.toml -j 12 --record``, whose figures are in runs/signoff.csv: SIGNOFF FAIL, 26 checks pass. Setup -36.3 ps at SS on 17 endpoints (-130.4 ps in all), hold -8.6 ps at FF and -3.6 ps at TT on scan-in pins, 60 slew pins at SS. The slower flavours added slew and setup misses that the stage's worst-slack rule does not see, so the stage needs a slew and total-slack check as well. The own checks passed on this database: Vt count 4.7% SLVT, 10.0% LVT, 85.3% RVT, M7 reservation, scan shift through all 16 chains, four-state reset simulation.

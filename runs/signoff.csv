@@ -21,12 +21,12 @@ dfu,die_area_um2,24977.9
 dfu,div_cycles_per_digit,2
 dfu,excepted_endpoints,0
 dfu,exceptions,2
-dfu,hold_slack_ns,-0.008342
+dfu,hold_slack_ns,-0.008616
 dfu,mul128_digits_before_last_cycle,32
 dfu,mul64_digits_before_last_cycle,14
 dfu,period_ns,1.0416
-dfu,power_mw,49.1171
-dfu,setup_slack_ns,-0.036339
+dfu,power_mw,47.3639
+dfu,setup_slack_ns,-0.036312
 dfu,synth_cells,89667
 dfu,timed_endpoints,37602
 dfu,wire_length_um,567734

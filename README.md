@@ -10,7 +10,7 @@ The picture is drawn by `flow/draw_layout.py` from the database named under it i
 
 The design is **not signed off**. The RTL is frozen (see the specification, section Floorplan). The flow runs from RTL to a routed, filled GDS (`make final`), and `make signoff` runs the sign-off command and the project's own checks on it. Every miss stands in `signoff/pending` with its figure and cause.
 
-Figures come from `signoff run signoff/dfu.toml` (signoff 1.6d) on two databases of the flow (records in `runs/`): run 05, routed and filled before the `eco` and `leakage` stages (flow of commit baaa7e8), and run 06, after the `eco` stage of commit f0c0ada (recorded in `runs/signoff.csv`). Both runs end SIGNOFF FAIL with 26 checks passing; `slack` and `electrical` fail. The layout picture is of run 05.
+Figures come from `signoff run signoff/dfu.toml` (signoff 1.6d) on two databases of the flow (records in `runs/`): run 05, routed and filled before the `eco` and `leakage` stages (flow of commit baaa7e8), and run 06, after the `eco` stage of commit f0c0ada . Both runs end SIGNOFF FAIL with 26 checks passing; `slack` and `electrical` fail. The layout picture is of run 05.
 
 | Target (specification) | Run 05, before the ECO | Run 06, after the ECO |
 |---|---|---|
@@ -33,7 +33,7 @@ Figures come from `signoff run signoff/dfu.toml` (signoff 1.6d) on two databases
 | power on the workload, SS | 49.1 mW, 40.9 mW of it in the macros' typical-only view (estimate), leakage 2.70 mW | 49.1 mW, leakage 2.70 mW |
 | Vt mix: SLVT at most 35%, RVT at least 30% | 29.1% SLVT, 8.9% LVT, 62.0% RVT (own Vt count) | before the leakage stage |
 
-The `leakage` stage then ran on run 06 and kept its setup slack: 4.7% SLVT, 10.1% LVT, 85.2% RVT. The sign-off of that final database had not finished when this was written.
+The `leakage` stage then ran on run 06 (4.7% SLVT, 10.0% LVT, 85.3% RVT by the own Vt count). Sign-off of that final database, recorded in `runs/signoff.csv`: setup -36.3 ps at SS on 17 endpoints (-130 ps in all), hold -8.6 ps at FF on 2 endpoints, 60 slew pins at SS, 26 checks passing. The own checks passed on it (Vt count, M7 reservation, scan shift through 16 chains, four-state reset).
 
 ## Using the repository
 

@@ -128,15 +128,18 @@ route: cts
 	  $(OPENROAD) flow/route.tcl)
 
 eco: route
-	$(call stage,eco,6_eco.odb,$(BUILD_DIR)/route.hash $(COMMON) flow/reports.tcl flow/eco.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/route.tcl,\
-	  $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,6_eco.odb,$(BUILD_DIR)/route.hash $(COMMON) flow/reports.tcl flow/clock_network.tcl \
+	  flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/speed_step.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/route.tcl \
+	  $(SETTINGS)/leakage.tcl,\
+	  $(OPENROAD) flow/eco.tcl && OPENROAD="$(OPENROAD)" flow/eco_route.sh)
 
 leakage: eco
-	$(call stage,leakage,6_leakage.odb,$(BUILD_DIR)/eco.hash $(COMMON) flow/reports.tcl flow/leakage.tcl $(SETTINGS)/leakage.tcl,\
+	$(call stage,leakage,6_leakage.odb,$(BUILD_DIR)/eco.hash $(COMMON) flow/reports.tcl flow/clock_network.tcl flow/leakage.tcl $(SETTINGS)/leakage.tcl,\
 	  $(OPENROAD) flow/leakage.tcl)
 
 speed: leakage
-	$(call stage,speed,6_speed.odb,$(BUILD_DIR)/leakage.hash $(COMMON) flow/reports.tcl flow/clock_network.tcl flow/speed.tcl $(SETTINGS)/leakage.tcl,\
+	$(call stage,speed,6_speed.odb,$(BUILD_DIR)/leakage.hash $(COMMON) flow/reports.tcl flow/clock_network.tcl flow/speed_step.tcl flow/speed.tcl \
+	  $(SETTINGS)/leakage.tcl,\
 	  $(OPENROAD) flow/speed.tcl)
 
 fill: speed
@@ -164,9 +167,18 @@ final: fill
 
 # Run every check, then fail if any of them failed. SIGNOFF_ARGS passes options such as -j 12 --record.
 SIGNOFF_ARGS ?=
+# The closed database of the eco stage is timed first, before Vt recovery.
+ECO_CHECKS := corners,parasitics,slack,electrical,clocks
+
 signoff: final
 	@failed=""; \
+	signoff run signoff/dfu.toml -D database=6_eco.odb --only $(ECO_CHECKS) -j $(THREADS) --out build/signoff-eco || \
+	  failed="$$failed signoff_eco"; \
+	python3 scripts/compare_slack.py $(BUILD_DIR)/6_eco_worst.tsv build/signoff-eco/timing/func || \
+	  failed="$$failed compare_slack_eco"; \
 	signoff run signoff/dfu.toml $(SIGNOFF_ARGS) --out build/signoff-full || failed="$$failed signoff"; \
+	python3 scripts/compare_slack.py $(BUILD_DIR)/6_speed_worst.tsv build/signoff-full/timing/func || \
+	  failed="$$failed compare_slack"; \
 	CHECK_DATABASE=$(BUILD_DIR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
 	scripts/scan_shift_sim.sh $(BUILD_DIR)/final.v || failed="$$failed scan_shift_sim"; \
 	scripts/reset_x_sim.sh $(BUILD_DIR)/final.v || failed="$$failed reset_x_sim"; \

@@ -1,4 +1,4 @@
-# Clock network trace, shared by the speed stage (the leakage stage holds the same procedure until it is next changed)
+# Clock network trace
 
 # Cells of the clock network keep their flavour, so the balanced tree stays as built. Delay and
 # balancing cells added after the tree sit on nets of type SIGNAL, so the network is traced from

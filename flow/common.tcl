@@ -69,6 +69,37 @@ proc open_stage {database} {
   set_flow_environment
 }
 
+# Open a routed database the way sign-off reads it: extracted parasitics of each corner first,
+# then the SDC, whose port budgets count from the clock arrivals at the time it is read
+proc open_routed {database} {
+  global build_dir
+  puts "Reading $database"
+  read_libraries
+  read_db $build_dir/$database
+  set_flow_environment
+}
+
+proc read_parasitics_and_constraints {spef {sdc ""}} {
+  global corner_tags sdc_func
+  if {$sdc eq ""} {
+    set sdc $sdc_func
+  }
+  foreach corner [dict keys $corner_tags] {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+}
+
+# Extract the routed database, then time it on that extraction
+proc extract_and_read {name} {
+  global platform_dir build_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_parasitics_and_constraints $build_dir/$name.spef
+}
+
 proc close_stage {database} {
   global build_dir
   puts "Writing $database"

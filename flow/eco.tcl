@@ -1,9 +1,4 @@
 # Timing ECO on the routed database
-#
-# The repair's new and resized cells are legalized around cells that stay locked where they were
-# routed, and only the nets whose pins changed or moved lose their wires and are routed again.
-# Run 06 rerouted the whole design after its repair instead, which moved the wires of the paths
-# it had repaired (setup -22.7 ps before, -36.3 ps after).
 
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/reports.tcl
@@ -11,25 +6,12 @@ source $::env(PROJECT_ROOT)/flow/settings/floorplan.tcl
 source $::env(PROJECT_ROOT)/flow/settings/cts.tcl
 source $::env(PROJECT_ROOT)/flow/settings/route.tcl
 source $::env(PROJECT_ROOT)/flow/settings/eco.tcl
-open_stage 6_route.odb
+open_routed 6_route.odb
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
-}
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-read_sdc $sdc_func
-
-proc extract_and_read {name} {
-  global platform_dir build_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$name.spef
-  }
 }
 
 proc report_electrical {} {
@@ -147,33 +129,69 @@ dict for {name pins} $nets_after {
 puts "ECO: [dict size $cells_after] cells ([expr {[dict size $cells_after] - [dict size $cells_before]}] net),\
   [dict size $changed_cells] new or changed, $removed removed; $rerouted nets routed again"
 
-# Global route skips every net that has wires, so it routes the changed nets alone and gives them
-# fresh guides; every other net keeps the guides it was routed on.
-global_route -critical_nets_percentage $critical_nets_percentage \
-  -congestion_report_file $build_dir/6_eco_congestion.rpt -verbose
-
-# Then every signal wire goes, and the detailed router routes the whole design again from those
-# guides. With the untouched wires kept, the router stopped 27 minutes into its first iteration
-# on a pin of an untouched net that had lost its access points beside the new cells (DRT-1231, a
-# scan-enable pin in the write queue; run 07). Run 06's full reroute also took fresh guides for
-# every net, which moved the repaired paths; here only the changed nets get new guides.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+# Take the wires off the signal nets of the cells beside each new or changed cell as well, since
+# those cells' pin access changes with their neighbours. With only the changed nets unrouted, the
+# router stopped 27 minutes into its first iteration on a scan-enable pin beside a new cell, which
+# no longer had an access point for its kept wire (DRT-1231, run 07).
+source $::env(PROJECT_ROOT)/flow/clock_network.tcl
+set clock_nets {}
+foreach name [dict keys [clock_network]] {
+  foreach pin [[$block findInst $name] getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      dict set clock_nets [[$pin getNet] getName] 1
+    }
   }
 }
-puts "ECO: wires of $unrouted further nets removed; their guides stay"
-detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1
-check_antennas -report_file $build_dir/6_eco_antennas.rpt
+foreach port {clk s_axi_aclk} {
+  dict set clock_nets [[[$block findBTerm $port] getNet] getName] 1
+}
+set bin [database_units 2.0]
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    dict lappend bins $x,[expr {[$box yMin] / $bin}] $inst
+  }
+}
+set halo [database_units $eco_neighbour_halo]
+set neighbours {}
+foreach name [dict keys $changed_cells] {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin - 1}]} {$y <= $y1 / $bin + 1} {incr y} {
+      if {![dict exists $bins $x,$y]} {
+        continue
+      }
+      foreach inst [dict get $bins $x,$y] {
+        set other [$inst getBBox]
+        if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
+          dict set neighbours [$inst getName] 1
+        }
+      }
+    }
+  }
+}
+set ripped 0
+foreach name [dict keys $neighbours] {
+  foreach pin [[$block findInst $name] getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+}
+puts "ECO: [dict size $neighbours] cells beside the changed ones; wires of $ripped more nets removed"
 
-report_design_area
-close_stage 6_eco.odb
-write_def $build_dir/6_eco.def
-
-# Extracted timing after the ECO, once the database and DEF are written
-extract_and_read 6_eco
-puts "Timing after the ECO, extracted"
-report_corners
-report_electrical
+# Global route skips every net that has wires, so it routes the unrouted nets alone and gives them
+# fresh guides. Every other net keeps its wires and the guides it was routed on.
+global_route -critical_nets_percentage $critical_nets_percentage \
+  -congestion_report_file $build_dir/6_eco_congestion.rpt -verbose
+close_stage 6_eco_repaired.odb

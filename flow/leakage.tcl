@@ -3,22 +3,19 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/reports.tcl
 source $::env(PROJECT_ROOT)/flow/settings/leakage.tcl
-open_stage 6_eco.odb
-
+source $::env(PROJECT_ROOT)/flow/clock_network.tcl
+open_routed 6_eco.odb
+read_parasitics_and_constraints $build_dir/6_eco.spef
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-read_sdc $sdc_func
 
 # Parasitics are read again after each batch of swaps, since a swapped cell's nets otherwise time
 # without their wires
 proc reload_parasitics {} {
-  global build_dir
-  foreach corner {slow fast} {
+  global build_dir corner_tags
+  foreach corner [dict keys $corner_tags] {
     read_spef -corner $corner $build_dir/6_eco.spef
   }
 }
-reload_parasitics
 
 proc worst {corner kind} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind]]
@@ -108,111 +105,11 @@ proc cell_slack {inst} {
   return $worst
 }
 
-# Cells of the clock network keep their flavour, so the balanced tree stays as built. Delay and
-# balancing cells added after the tree sit on nets of type SIGNAL, so the network is traced from
-# the clock ports through every buffer, inverter and clock gate.
-proc clock_network {} {
-  set block [ord::get_db_block]
-  set found {}
-  set nets {}
-  foreach port {clk s_axi_aclk} {
-    lappend nets [[$block findBTerm $port] getNet]
-  }
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach pin [$net getITerms] {
-      set inst [$pin getInst]
-      set master [[$inst getMaster] getName]
-      if {![$pin isInputSignal] || [dict exists $found [$inst getName]] || ![regexp {^(BUF|INV|ICG|HB)} $master]} {
-        continue
-      }
-      dict set found [$inst getName] 1
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
 puts "Before recovery"
 report_corners
 report_shares
 set clock_cells [clock_network]
 puts "Clock network: [dict size $clock_cells] cells keep their flavour"
-
-# Speed step. Cells on setup paths under the margin move to SLVT, which keeps their footprint,
-# pins and wires, so the routed database needs no new routing. The eco stage's reroute lost
-# 25 ps of its repair (run 07: +5.1 ps estimated, -20.6 ps extracted). Cells that the step
-# speeds up on hold paths under the margin go back, and the whole step goes back if it leaves
-# setup or hold worse than before.
-set speed_start_wns [worst slow max]
-set speed_start_hold [expr {min([worst slow min], [worst fast min])}]
-set sped {}
-for {set round 0} {$round < $speed_rounds} {incr round} {
-  set changed 0
-  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count $paths_per_round \
-                  -endpoint_path_count 1 -slack_max $final_margin] {
-    foreach point [get_property $path points] {
-      set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-      if {$inst eq "NULL" || [$inst isBlock] || [dict exists $clock_cells [$inst getName]] ||
-          [dict exists $sped [$inst getName]]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {[flavor $master] ni {L R}} {
-        continue
-      }
-      set target [regsub {_(L|R)$} $master _SL]
-      if {[get_lib_cells -quiet */$target] eq "" || [[ord::get_db] findMaster $target] eq "NULL"} {
-        continue
-      }
-      replace_cell [sta::find_instance [$inst getName]] $target
-      dict set sped [$inst getName] $master
-      incr changed
-    }
-  }
-  if {!$changed} {
-    break
-  }
-  reload_parasitics
-  puts [format "Speed step, round %d: %d cells to SLVT, setup WNS %.1f ps, TNS %.1f ps" $round $changed \
-    [worst slow max] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]
-}
-for {set round 0} {$round < $revert_rounds} {incr round} {
-  set reverted 0
-  foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count $paths_per_round \
-                  -endpoint_path_count 1 -slack_max $final_margin] {
-    foreach point [get_property $path points] {
-      set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-      if {$inst ne "NULL"} {
-        incr reverted [take_back sped [list [$inst getName]]]
-      }
-    }
-  }
-  if {!$reverted} {
-    break
-  }
-  reload_parasitics
-  puts [format "Speed step, hold round %d: %d cells taken back, hold WNS %.1f ps" $round $reverted \
-    [expr {min([worst slow min], [worst fast min])}]]
-}
-set speed_wns [worst slow max]
-set speed_hold [expr {min([worst slow min], [worst fast min])}]
-if {$speed_wns < $speed_start_wns - 0.5 || $speed_hold < min($speed_start_hold, $final_margin) - 0.5} {
-  puts [format "Speed step FAILED: setup WNS %.1f ps (from %.1f), hold WNS %.1f ps (from %.1f), so its %d\
-    swaps are taken back" $speed_wns $speed_start_wns $speed_hold $speed_start_hold [dict size $sped]]
-  dict for {name master} $sped {
-    replace_cell [sta::find_instance $name] $master
-  }
-  set sped {}
-  reload_parasitics
-}
-puts "Speed step: [dict size $sped] cells moved to SLVT"
-report_corners
 
 set start_wns [worst slow max]
 set start_hold [expr {min([worst slow min], [worst fast min])}]

@@ -10,3 +10,19 @@ proc report_corners {} {
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   }
 }
+
+# Write the worst setup endpoints at the slow corner and hold endpoints at the fast corner
+proc write_worst_endpoints {file count} {
+  set out [open $file w]
+  foreach {kind delay corner} {setup max slow hold min fast} {
+    set rows {}
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack \
+                    -group_path_count $count -endpoint_path_count 1] {
+      lappend rows [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    foreach row [lrange [lsort -real -index 1 $rows] 0 [expr {$count - 1}]] {
+      puts $out [join [list $kind $corner {*}$row] "\t"]
+    }
+  }
+  close $out
+}

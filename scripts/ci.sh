@@ -43,8 +43,7 @@ mkdir -p build/ci
 check model_self_test python3 model/test_model.py
 check model_fault expect_failure "failed" python3 model/test_model.py --self-check-fault
 
-# Testbench, coverage, mutants and goals on the RTL
-check signoff_function signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff-ci
+# Simulations on the RTL
 check mul_digits scripts/sim_mul_digits.sh
 check reset_x scripts/reset_x_sim.sh
 
@@ -56,6 +55,17 @@ check signoff_early signoff run signoff/dfu.toml --early $build/4_stitch.odb --o
 check place make place THREADS=$threads BUILD_DIR=$build
 check floorplan env CHECK_DATABASE=$build/4_place.odb openroad -threads $threads -no_init -no_splash -exit scripts/check_floorplan.tcl
 check floorplan_faults make check-floorplan-faults THREADS=$threads BUILD_DIR=$build FAULT_BASE=4_place.odb 
+
+# Testbench, coverage, mutants, and the goals with the die area of the legalized database, which the
+# configuration reads from build/dfu
+if [ "$(realpath -m "$build")" != "$(realpath -m build/dfu)" ]; then
+  echo "== signoff_function: the configuration reads build/dfu, not $build"
+  failed=$((failed + 1))
+  failures="$failures signoff_function"
+else
+  check signoff_function signoff run signoff/dfu.toml -D database=4_place.odb \
+    --only lock,design,bench,coverage,mutants,placement,goals --out build/signoff-ci
+fi
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"

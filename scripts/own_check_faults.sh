@@ -7,10 +7,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$root/build/dfu/final.v
 database=$root/build/dfu/final.odb
 design=$root/design.json
+endpoints=$root/build/dfu/6_speed_worst.tsv
+timing=$root/build/signoff-full/timing/func
 work=$root/build/ownchecks/faults
 
 usage() {
   echo "usage: scripts/own_check_faults.sh [--netlist FILE] [--database FILE] [--design FILE]"
+  echo "         [--endpoints FILE] [--timing DIR]"
   echo "  runs each own check on a bad input and passes only if each fails as it should"
 }
 
@@ -19,6 +22,8 @@ while [ $# -gt 0 ]; do
     --netlist) netlist=$2; shift ;;
     --database) database=$2; shift ;;
     --design) design=$2; shift ;;
+    --endpoints) endpoints=$2; shift ;;
+    --timing) timing=$2; shift ;;
     -h|--help) usage; exit 0 ;;
     *) usage; echo "own_check_faults: unknown argument $1"; echo "own_check_faults: FAIL"; exit 2 ;;
   esac
@@ -58,11 +63,13 @@ expect_failure "Vt count, RVT swapped to SLVT" vt_count \
 expect_failure "M7 reservation, wire on a reserved track" m7_reservation \
   openroad -python -no_splash -exit "$root/scripts/check_m7_reservation.py" --fault \
   --report "$work/m7_reservation.rpt" "$database"
+expect_failure "slack comparison, one slack shifted by 3 ps" compare_slack \
+  python3 "$root/scripts/compare_slack.py" --fault "$endpoints" "$timing"
 
 if [ $missed -ne 0 ]; then
-  echo "own_check_faults: $missed of 4 checks did not fail on their bad input"
+  echo "own_check_faults: $missed of 5 checks did not fail on their bad input"
   echo "own_check_faults: FAIL"
   exit 1
 fi
-echo "own_check_faults: all 4 checks failed on their bad input"
+echo "own_check_faults: all 5 checks failed on their bad input"
 echo "own_check_faults: PASS"

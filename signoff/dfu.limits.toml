@@ -104,3 +104,8 @@ max = 33
 figure = "div_cycles_per_digit"
 value = "(bench_div128_issue_interval - bench_div64_issue_interval) / 18"
 max = 2.0
+
+# outline fixed at RTL freeze: 54% utilization at about 1.4 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 24980

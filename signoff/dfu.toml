@@ -6,10 +6,21 @@ patience = 4
 # path between the two is a timed single-cycle path of clk and no synchronizer is used.
 related_clocks = [["aclk", "clk"]]
 
+# The closed database before Vt recovery is judged with -D database=6_eco.odb
+[vars]
+database = "final.odb"
+
 [files]
 synth = "build/dfu/1_synth.v"
-odb = "build/dfu/final.odb"
+odb = "build/dfu/$database"
 gds = "build/dfu/final.gds"
+
+# Leakage recovery and the speed stage swap flavours only, and fill adds filler cells
+[frozen]
+start = "build/dfu/6_eco.odb"
+keep = ["logic", "placement", "pins", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "Vt recovery after the ECO moves no cell and no wire"
 
 [[mode]]
 name = "func"

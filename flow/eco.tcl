@@ -42,8 +42,10 @@ proc net_signatures {} {
   return $nets
 }
 
-# Timing on the router's wires
-extract_and_read 6_eco_start
+# Timing on the route stage's extraction. Extracting here would drop the router's patches from the
+# database that this stage saves, and the kept wires would then miss them (run 08's first attempt:
+# the incremental route stopped at a million violations).
+read_parasitics_and_constraints $build_dir/6_route.spef
 puts "Timing on the routed database, extracted"
 report_corners
 report_electrical

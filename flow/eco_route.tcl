@@ -6,8 +6,6 @@ source $::env(PROJECT_ROOT)/flow/settings/floorplan.tcl
 source $::env(PROJECT_ROOT)/flow/settings/cts.tcl
 source $::env(PROJECT_ROOT)/flow/settings/route.tcl
 source $::env(PROJECT_ROOT)/flow/settings/eco.tcl
-source $::env(PROJECT_ROOT)/flow/settings/leakage.tcl
-source $::env(PROJECT_ROOT)/flow/speed_step.tcl
 open_routed 6_eco_repaired.odb
 
 set block [ord::get_db_block]
@@ -79,23 +77,10 @@ if {$violations} {
 }
 report_design_area
 
-# Time the route on its own extraction
-extract_and_read 6_eco_routed
+close_stage 6_eco_routed.odb
+
+# Extract once the database is written, since extraction drops the router's patches
+extract_and_read 6_eco
 puts "Timing after the ECO route, extracted"
 report_corners
 puts "Electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
-
-# Move cells of setup paths and drivers of slew violators left by the route to SLVT
-set original [speed_step $build_dir/6_eco_routed.spef]
-puts "ECO: [dict size $original] cells moved to SLVT after the route"
-dict for {name master} $original {
-  puts "ECO SLVT: $name $master -> [[[$block findInst $name] getMaster] getName]"
-}
-report_corners
-puts "Electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
-
-write_worst_endpoints $build_dir/6_eco_worst.tsv 20
-
-close_stage 6_eco.odb
-write_def $build_dir/6_eco.def
-file copy -force $build_dir/6_eco_routed.spef $build_dir/6_eco.spef

@@ -189,8 +189,10 @@ signoff: final
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
-# One session a corner, so that each Liberty view has only its own corner's delays
+# One session a corner, so that each Liberty view has only its own corner's delays, and one
+# session a mode for the hand-off SDC, which is read once and written as plain commands
 VIEW_CORNERS := slow fast
+VIEW_MODES   := func shift
 
 views: final
 	@mkdir -p $(BUILD_DIR)/views
@@ -200,7 +202,24 @@ views: final
 	  echo "views: $$corner corner"; \
 	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views/views_$$corner.log 2>&1 || \
 	    { tail -n 30 $(BUILD_DIR)/views/views_$$corner.log; echo "views: $$corner failed"; exit 1; }; \
+	  grep "^views: " $(BUILD_DIR)/views/views_$$corner.log; \
 	done
+	@for mode in $(VIEW_MODES); do \
+	  echo "views: $$mode SDC"; \
+	  VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views/views_$$mode.log 2>&1 || \
+	    { tail -n 30 $(BUILD_DIR)/views/views_$$mode.log; echo "views: $$mode SDC failed"; exit 1; }; \
+	  CHECK_SDC=$(BUILD_DIR)/views/dfu_$$mode.sdc CHECK_MODE=$$mode $(OPENROAD) scripts/check_view_sdc.tcl \
+	    > $(BUILD_DIR)/views/check_sdc_$$mode.log 2>&1 || \
+	    { grep "^check_view_sdc: " $(BUILD_DIR)/views/check_sdc_$$mode.log | tail -n 30; \
+	      echo "views: the $$mode SDC does not read on its own"; exit 1; }; \
+	  grep "^check_view_sdc: " $(BUILD_DIR)/views/check_sdc_$$mode.log; \
+	done
+	@mkdir -p $(BUILD_DIR)/views/faults
+	@if CHECK_SDC=$(PROJECT_ROOT)/constraints/dfu_func.sdc CHECK_MODE=func $(OPENROAD) scripts/check_view_sdc.tcl \
+	    > $(BUILD_DIR)/views/faults/check_sdc.log 2>&1; then \
+	  echo "views: the SDC check passed the repository's SDC, which sources the sign-off's Tcl"; exit 1; \
+	elif [ $$? -eq 1 ]; then echo "views: the SDC check fails on the repository's SDC as expected"; \
+	else tail -5 $(BUILD_DIR)/views/faults/check_sdc.log; echo "views: the SDC fault run could not run"; exit 1; fi
 	openroad -python -no_splash -exit scripts/check_m7_reservation.py --lef $(BUILD_DIR)/views/dfu.lef \
 	  --report $(BUILD_DIR)/views/m7_reservation.rpt $(BUILD_DIR)/final.odb
 	@if openroad -python -no_splash -exit scripts/check_m7_reservation.py --fault --lef $(BUILD_DIR)/views/dfu.lef \
@@ -209,4 +228,11 @@ views: final
 	  echo "views: the M7 check passed an abstract with an obstruction on a reserved track"; exit 1; \
 	elif [ $$? -eq 1 ]; then echo "views: the M7 check fails on its bad abstract as expected"; \
 	else tail -5 $(BUILD_DIR)/views/m7_reservation_fault.log; echo "views: the M7 fault run could not run"; exit 1; fi
+	openroad -python -no_splash -exit scripts/vt_count.py --report $(BUILD_DIR)/views/vt_count.rpt \
+	  $(BUILD_DIR)/final.odb
+	@if openroad -python -no_splash -exit scripts/vt_count.py --fault --report $(BUILD_DIR)/views/faults/vt_count.rpt \
+	    $(BUILD_DIR)/final.odb > $(BUILD_DIR)/views/faults/vt_count.log 2>&1; then \
+	  echo "views: the Vt count passed a design with every RVT cell swapped to SLVT"; exit 1; \
+	elif [ $$? -eq 1 ]; then echo "views: the Vt count fails on its bad design as expected"; \
+	else tail -5 $(BUILD_DIR)/views/faults/vt_count.log; echo "views: the Vt fault run could not run"; exit 1; fi
 	@ls -l $(BUILD_DIR)/views

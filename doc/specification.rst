@@ -93,7 +93,7 @@ An operation transferred at edge *t* moves through these registers. Multiply and
 
 The multiplier precomputes the multiples of the multiplicand in one stage, reduces the partial products of ``MUL_DIGITS`` (*D*) multiplier digits one stage ahead of the accumulator, and adds them into the shifted sum-and-carry register with a decimal 4:2 carry-save addition in one cycle. That loop runs ceil(16 / *D*) cycles on decimal64 and ceil(34 / *D*) on decimal128. A two-stage carry-propagate add, rounding and the output register follow, and they overlap the next operation's accumulation, so a multiply's occupancy is its loop count and its latency is its loop count plus 13. The divider normalizes both coefficients, then retires one quotient digit every two cycles (one cycle to select the digit, one to subtract the multiple), 17 digits on decimal64 and 35 on decimal128, removes trailing zeros of an exact quotient down to the ideal exponent, and rounds. Its occupancy is twice the digit count plus 2 and its latency twice the digit count plus 15. Each latency is the occupancy plus 13 rather than plus 12, so the add that the sequencer holds off for a multiply's or divide's completion slot never falls on the edge at which the next multiply or divide may transfer, and back-to-back multiplies keep their occupancy as their issue interval.
 
-``MUL_DIGITS`` is a parameter of ``dfu`` with its default set in the RTL and never overridden. It may be set from 2 to 8. Its value is chosen at the first synthesis so that the placed cell count with the expected hold buffers and clock tree comes nearest 48,000, and it is recorded in the run records.
+``MUL_DIGITS`` is a parameter of ``dfu`` with its default set in the RTL and never overridden. It may be set from 2 to 8. It is 2, the smallest value, which at the first synthesis gave the design nearest the earlier size plan (run record 01). The size plan in section Size is for this value.
 
 Clocks and resets
 -----------------
@@ -128,10 +128,167 @@ Each bank has one in-order queue of 14 entries. Every read (operand A, operand B
 
 The queue depth follows from the hold-off rule of the issue port. The sequencer counts, for each bank, the entries queued plus the results in flight, *P*. It lets an operation issue only while *P* + 2 <= 14: one for the operation that it lets in and one for a load that may arrive in the same cycle. A load can arrive every cycle, but while the queue is not empty it also drains one entry every cycle, so loads raise *P* by at most one beyond what issue allowed. In a stream of adds with no loads, the ten results in flight and one queued entry give *P* = 11, 12 with a multiply in flight, so 14 entries keep adds at one a cycle. The 16-digit and 34-digit formats both need one write per bank per cycle at that rate, which leaves a decimal128 add stream with no room for loads (the interface states the condition).
 
+Size
+----
+
+At ``MUL_DIGITS`` = 2 the flow's synthesis in run 07 gives 89,667 standard cells, 83,279 of them logic cells (cells other than buffers and tie cells), with 9,065 flip-flops and 10,496 um2 of standard-cell area. Layout adds buffers, the clock tree and tie cells, and run 07 ends with 97,163 placed cells. The earlier plan put the design at about 48,000 placed cells (49,000 in its list by unit), 7,000 flip-flops and 6,500 um2 of standard cells.
+
+The plan by unit below is the frozen RTL synthesized by ``scripts/unit_sizes.sh``. It repeats the flow's synthesis steps, with the slow-corner libraries of the three flavours, the flow's ABC area script and the same cells excluded, but keeps the hierarchy at the units listed and flattens everything else into them. A unit listed with sub-units counts only the cells outside them. Cells include buffers and tie cells, and the area is standard-cell area without the six macros. You can repeat the table with ``scripts/unit_sizes.sh``, which takes about 2.5 minutes on one core and writes its files to ``UNIT_BUILD_DIR`` (by default /var/cache/dfu-unitsize).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 9 9 53
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Area, um2
+     - What sets the count
+   * - ``dfu``, top level
+     - 614
+     - 0
+     - 78.2
+     - The result select between the add pipeline and the multiplier/divider, a 2:1 choice over 183 bits of result, operation, flags and condition code.
+   * - ``u_reset``
+     - 8
+     - 3
+     - 1.2
+     - Three reset registers, two on ``aclk`` and one on ``clk``.
+   * - ``u_seq``
+     - 2,397
+     - 383
+     - 289.5
+     - Nine 32-bit event counters and their incrementers hold 288 of the flip-flops. The issue, write-back and completion registers and the bank and occupancy counts make the rest.
+   * - ``u_axi``
+     - 1,011
+     - 88
+     - 113.6
+     - The read mux from the nine counters, the debug data and the configuration registers into the 32-bit read data register, and the register for the upper half of the debug data.
+   * - ``u_regfile``, bypass and registers
+     - 15,269
+     - 587
+     - 1,708.3
+     - Six 64-bit bypass selects, one for each read port (A, B, S) and bank, each over 15 sources (14 queue entries and the drained entry) matched on their 6-bit addresses, then the low-word select of each port. The flip-flops are the operand registers (two operands of 154 bits and the operation) and the load, store and debug data registers.
+   * - ``u_regfile``, write queue, each of two
+     - 4,784
+     - 1,070
+     - 640.9
+     - Fourteen entries and the drained entry of 70 bits (6-bit address, 64-bit word), each bit loaded through a three-way AND-OR of shift, result and load.
+   * - ``u_regfile``, DPD decoder, each of two
+     - 596
+     - 0
+     - 59.4
+     - Eleven declets and the combination field of a 128-bit word into 34 BCD digits and the exponent, with the decimal64 select.
+   * - ``u_regfile``, DPD encoder
+     - 500
+     - 0
+     - 43.8
+     - The same conversion in reverse, for the write-back result.
+   * - ``u_addpipe``
+     - 11,557
+     - 1,707
+     - 1,416.3
+     - Seven stage registers carry the two 136-bit coefficients and then the 37-digit sum. The logic is the six-level 148-bit right shift with sticky, the left shifts of X, the 37-digit add with its Kogge-Stone carry network, the leading-zero counts and the 34-digit rounding increment.
+   * - ``u_muldiv``, front and multiples
+     - 9,977
+     - 739
+     - 1,051.4
+     - The four 140-bit multiple registers (single, double, quadruple, quintuple) and the 136-bit operand shift register, with the doubling and quintupling logic, the 136-bit normalizing shift and its BCD-4221 encoders, the operand classification and the three position units of the rounding scale.
+   * - ``u_muldiv``, multiplier
+     - 15,802
+     - 1,464
+     - 1,822.6
+     - The carry-save tree. At *D* = 2 the selects take four multiples of 36 digits, two decimal 3:2 adders reduce them to two, and two more add them into the sum and carry in the accumulate loop, each adder a 144-bit XOR, majority and doubling recode. The 68-digit final add, split over two stages, and the registers of the sum, carry, low product, partial products and final digit sums make the rest.
+   * - ``u_muldiv``, divider
+     - 11,516
+     - 780
+     - 1,265.7
+     - The 35-digit three-operand adder of each step (a 3:2 carry-save stage, digit sums and a Kogge-Stone carry network) and the digit estimate, which compares a window of the three leading remainder digits with nine 10-bit thresholds from the two leading divisor digits. The 140-bit remainder, operand and quotient registers hold most of the flip-flops.
+   * - ``u_muldiv``, rounding
+     - 7,150
+     - 1,134
+     - 885.5
+     - The 272-bit input register, the 68-digit nonzero and sticky tests, the coarse shift by eight digits into a 168-bit register, the fine shift, the 34-digit increment and the pad and output registers of the result.
+   * - sum of the units
+     - 86,561
+     - 9,025
+     - 10,076.5
+     -
+
+The units sum to 81,259 logic cells, 2,020 (2.4%) fewer than the 83,279 of the flow's synthesis in run 07, and to 86,561 standard cells against 89,667 (3.5% fewer). Nearly all of the difference lies in the multiplier/divider. The flow keeps every module above 1,000 gate equivalents as a level of its own, among them each carry-save adder, final adder and position unit of the multiplier/divider, and does not optimize across those levels, while the script flattens them into their unit. By top-level instance, with the flow's figures summed over the levels it kept under each instance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Instance
+     - Cells, ``scripts/unit_sizes.sh``
+     - Cells, run 07 synthesis
+   * - ``dfu`` top level with ``u_reset``
+     - 622
+     - 622
+   * - ``u_seq``
+     - 2,397
+     - 2,357
+   * - ``u_axi``
+     - 1,011
+     - 1,014
+   * - ``u_regfile``
+     - 26,529
+     - 26,235
+   * - ``u_addpipe``
+     - 11,557
+     - 11,858
+   * - ``u_muldiv``
+     - 44,445
+     - 47,581
+   * - standard cells
+     - 86,561
+     - 89,667
+   * - logic cells
+     - 81,259
+     - 83,279
+
+In the final database of run 07, counted by origin with ``scripts/unit_sizes.sh --placed``, the logic cells grow into the placed cells as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Cells
+     - Count
+     - Running total
+   * - logic cells from synthesis
+     - 83,279
+     - 83,279
+   * - synthesis buffers still in place
+     - 703
+     - 83,982
+   * - buffers of the timing-driven global placement
+     - 5,615
+     - 89,597
+   * - port buffers
+     - 303
+     - 89,900
+   * - clock tree, with the 246 leaf delay cells
+     - 1,885
+     - 91,785
+   * - hold buffers (3,836 at the clock tree, 231 at global route, 255 in the ECO)
+     - 4,322
+     - 96,107
+   * - repair buffers after global placement, 175 of them on the scan enable
+     - 315
+     - 96,422
+   * - tie cells, one for each constant input
+     - 741
+     - 97,163
+
+Global placement replaces most of the 6,371 buffers that synthesis inserts, so synthesis and placement buffers together stay near that number. The scan swap turns the 9,065 flip-flops into scan flip-flops in place, which adds area but no cells. The 3,748 taps, the six macros and the fill and decap cells are placed as well but are not counted among the 97,163 placed cells.
+
 Floorplan
 ---------
 
-The plan's trial outline was a core of 146 by 104 um, sized from the estimate below. The first synthesis came out at about twice the estimated area (run record 01), so a trial core of 185.004 by 132.03 um was sized from the synthesized area, and the design placed on it at 52.3% utilization (run record 02).
+The first trial outline, a core of 146 by 104 um, was sized from the earlier plan (section Size). The first synthesis came out at about twice the estimated area (run record 01), so a trial core of 185.004 by 132.03 um was sized from the synthesized area, and the design placed on it at 52.3% utilization (run record 02).
 
 The RTL is frozen at the commit that fixed the outline below. From then on an RTL change needs a reason from a report, a review or a failing test. The outline is computed from the placed design of run record 02, whose standard cells, taps and macros cover 12,775 um2. At 54% that asks for 23,657 um2 of core, and at 1.4 to 1 for a core of 181.818 by 129.87 um (3,367 sites by 481 rows, 23,612 um2, 54.1%). With the 2.16 um margin on every side the die is 186.138 by 134.19 um, 24,978 um2.
 
@@ -142,24 +299,9 @@ The RTL is frozen at the commit that fixed the outline below. From then on an RT
    * - Quantity
      - Value
      - Derivation
-   * - flip-flops
-     - about 7,000
-     - pipeline registers, queues, iteration state
-   * - placed cells
-     - about 49,000
-     - 9,000 register file, 15,000 add pipeline, 19,000 multiplier/divider, 3,000 sequencer and AXI, 3,000 hold buffers, repair and clock tree
-   * - standard-cell area
-     - about 6,500 um2
-     - 7,000 scan flops at 0.36 um2 and 41,000 other cells near 0.09 um2 give 6,210 um2, plus clock gates and taps
    * - macro area
      - 1,404 um2
      - six macros of 8.36 by 28 um
-   * - core area at 54%
-     - about 14,600 um2
-     - (6,500 + 1,404) / 0.54
-   * - core outline
-     - about 143 by 102 um
-     - 1.4 to 1
    * - measured, first placement
      - 90,127 cells, 11,257 um2
      - ``MUL_DIGITS`` = 2, 9,065 scan flops (run record 02)
@@ -173,7 +315,7 @@ The RTL is frozen at the commit that fixed the outline below. From then on an RT
      - 186.138 by 134.19 um
      - core plus 2.16 um on every side
 
-The register file is a column in the west third. The even copies stand one above the other on its west side, mirrored so that their pins face east, and the odd copies stand on its east side with their pins facing west, from north to south A, B, S. The macro column is 3 x 28 um plus two gaps of 6.56 um high and stands at the south end of the core, so the queue registers can spill into the band north of it. Between the two macro columns runs the spine, 28 um wide. Its 9,000 cells need about 1,500 um2, and 28 um over the column's height gives about 2,350 um2, so its local density stays under 65%. Queue registers may spill into bands north and south of the column. Both macros of a pair face the same part of the spine, because one declet of a decimal128 operand straddles the two halves. Each macro input has room for about five hold buffers. Copy S sits at the south end, above the store pins, and the load pins sit on the south edge below the spine.
+The register file is a column in the west third. The even copies stand one above the other on its west side, mirrored so that their pins face east, and the odd copies stand on its east side with their pins facing west, from north to south A, B, S. The macro column is 3 x 28 um plus two gaps of 6.56 um high and stands at the south end of the core, so the queue registers can spill into the band north of it. Between the two macro columns runs the spine, 28 um wide, about 2,350 um2 over the column's height. It holds the register file's logic outside the queues, and the placed design of run record 02 kept its local density at 54.8%, under the 65% allowed. Queue registers may spill into bands north and south of the column. Both macros of a pair face the same part of the spine, because one declet of a decimal128 operand straddles the two halves. Each macro input has room for about five hold buffers. Copy S sits at the south end, above the store pins, and the load pins sit on the south edge below the spine.
 
 West of the column an 8 um strip holds the issue register, the sequencer and the completion register beside their pins. East of the column the add pipeline takes the north half and the multiplier/divider the south half, both fed by the operand registers in the spine. The add pipeline's rounding and encode stages return toward the spine. The AXI slave lies along the north edge.
 

@@ -39,11 +39,15 @@ The own checks passed on run 07's databases: floorplan check on the placed datab
 
 You need the tools of the machine image: `signoff` (the project's sign-off command, which judges every target it measures), OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. `scripts/install_deps.sh` installs the Debian packages that the scripts call and checks that the rest are present.
 
-The test command is `make ci`. It runs the reference model's self-test, `signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants,goals` (coverage is part of CI from RTL freeze on; the throughput goals are formulas of the bench figures), the MUL_DIGITS 2 and 8 simulation, the four-state reset simulation, the flow through global placement and scan stitching (`make ci-place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the stitched database, then legalization (`make place`) and the floorplan check with its bad inputs on the placed database. A clean clone of commit 14aba26 passed every check (10 of 10) with an empty HOME in about 36 minutes at 4 threads. It ends with `N passed, M failed`. `.ci/run` installs the Debian packages (`scripts/install_deps.sh`) and calls it.
+The test command is `make ci`. It runs the reference model's self-test, the MUL_DIGITS 2 and 8 simulation, the four-state reset simulation, the flow through global placement and scan stitching (`make ci-place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the stitched database, then legalization (`make place`) and the floorplan check with its bad inputs on the placed database. Last, `signoff run signoff/dfu.toml -D database=4_place.odb --only lock,design,bench,coverage,mutants,placement,goals` runs the testbench, coverage and mutants on the RTL and judges the goals: the throughput formulas of the bench figures and the die area of the legalized database, which the placement check measures. It ends with `N passed, M failed`. `.ci/run` installs the Debian packages (`scripts/install_deps.sh`) and calls it. A clean clone of commit 295dc7f passed every check (10 of 10) with an empty HOME in about 35 minutes at 3 threads.
 
-Flow targets, in order: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `stitch`, `place`, `cts`, `route`, `eco`, `leakage`, `fill`, `final` (GDS), `views` (Liberty for the slow and the fast corner, each from a session of its own without driving cells; abstract LEF with the reserved M7 tracks open, checked by `check_m7_reservation.py --lef`; SDC, netlist, GDS, SPEF). Each stage saves its database under `build/dfu/` and is redone only when the content of its inputs changes. `build/` may be a link to a cache folder. `THREADS` sets the thread count (default 8); results repeat exactly only at a fixed count.
+Flow targets, in order: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `stitch`, `place`, `cts`, `route`, `eco`, `leakage`, `speed`, `fill`, `final` (GDS) and `views`. Each stage saves its database under `build/dfu/` and is redone only when the content of its inputs changes. `build/` may be a link to a cache folder. `THREADS` sets the thread count (default 8); results repeat exactly only at a fixed count.
 
-`make signoff` rebuilds every stage that is out of date, from a clean checkout all the way to GDS, then runs `signoff run signoff/dfu.toml` and the project's own checks: the floorplan check on the placed database (utilization, aspect ratio, halos, pin edges, macro orientation, scan flops, routing layers, M7 reservation), the scan shift simulation through all 16 chains of the final netlist, the four-state reset simulation of the final netlist, the Vt count, the check that no shape of the block lies on a reserved M7 track, and `scripts/own_check_faults.sh`, which feeds each own check a bad input that it must fail. It takes about four hours at 10 to 12 threads (run 07: route 2.1 h, eco 1.4 h), so it runs outside CI. `SIGNOFF_ARGS` passes options to the sign-off command, such as `-j 12 --record`.
+Every stage on the routed database opens it the way sign-off does, with the extracted parasitics of each corner read before the SDC, whose port budgets count from the clock arrivals at the time it is read. The `eco` stage repairs timing and slew on the route stage's extraction, legalizes the new cells around locked ones and routes the changed nets again (`flow/eco.tcl`, `flow/eco_route.sh`). It first tries to keep every other wire; where the router stops on a kept net's pin without an access point (DRT-1231) it unroutes that net and tries once more, and then routes every net again from the kept guides. `flow/eco_close.tcl` then moves the cells of setup paths under 5 ps and the drivers of pins over the slew limit to SLVT, so `6_eco.odb` is the closed database. The `leakage` stage only swaps flavours and keeps closure, and the `speed` stage repeats the SLVT step for anything that the recovery left.
+
+`make signoff` rebuilds every stage that is out of date, from a clean checkout all the way to GDS. It then runs sign-off's timing and electrical checks on the closed database of the eco stage (`-D database=6_eco.odb --only corners,parasitics,slack,electrical,clocks`, into `build/signoff-eco`), the full `signoff run signoff/dfu.toml` on the final database (its `[frozen]` check compares it with `6_eco.odb`), and the project's own checks: the comparison of the flow's 20 worst setup endpoints at SS and hold endpoints at FF with sign-off's slack (`scripts/compare_slack.py`, 2 ps), on both databases; the floorplan check on the placed database (utilization, aspect ratio, halos, pin edges, macro orientation, scan flops, routing layers, M7 reservation); the scan shift simulation through all 16 chains and the four-state reset simulation of the final netlist; the Vt count; the check that no shape of the block lies on a reserved M7 track; and `scripts/own_check_faults.sh`, which feeds each own check a bad input that it must fail. It takes about four hours at 12 threads (run 07: route 2.1 h, eco 1.4 h), so it runs outside CI. `SIGNOFF_ARGS` passes options to the sign-off command, such as `-j 12 --record` or `--release`.
+
+`make views` writes the hand-off views into `build/dfu/views`: GDS, netlist, abstract LEF with the reserved M7 tracks open, Liberty and SPEF for SS and FF (one corner a session, without driving cells), the SDC of each mode written as plain commands and read back on its own, the clock insertion delays, and the Vt-count report. `doc/integration.rst` describes them for the chip team.
 
 `dfu` is the only level, with no hardened partition, so there is no flat timing across levels to check.
 
@@ -52,6 +56,7 @@ Flow targets, in order: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `stitch
 - `doc/specification.rst`: the design, floorplan, clocking, sizes and budgets.
 - `doc/interface.rst`: everything seen at the ports and AXI registers, to the cycle.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
+- `doc/integration.rst`: the hand-off views, pins, clocks, budgets, power and limits for the chip team.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Open items

@@ -3,7 +3,7 @@ Suwon-DFU integration
 
 Suwon-DFU is the decimal floating-point unit of one core. It is delivered as one flat ASAP7 block, cell ``dfu``, 186.138 by 134.19 um, closed at 960 MHz at the slow corner (SS, 0.63 V, 100 C) with hold also met at the fast corner (FF, 0.77 V, 0 C). You place it as a hard macro, connect its edge pins and its M9 supply straps, and route the core's result and L2 buses across it on reserved M7 tracks. The behaviour at the pins is given in the Suwon-DFU interface, and the design behind it in the Suwon-DFU specification.
 
-The figures in this guide come from run 07, whose final database was signed off. Figures said to be measured on the final database were read in OpenROAD sessions that load it with the views' parasitics and SDC, as ``make views`` does. A later run replaces them table by table. Figures that rest on the register-file macro's typical-only Liberty view are estimates and are marked so.
+The clock insertion delays, the Vt mix and the power figures come from run 08 (commit 8f219f6), whose final database was signed off. The pin map, the mean arrivals and the hold margins were read on run 07's final database, which has the same floorplan, pins and clock tree, and are marked so. Figures said to be measured on the final database were read in OpenROAD sessions that load it with the views' parasitics and SDC, as ``make views`` does. Figures that rest on the register-file macro's typical-only Liberty view are estimates and are marked so.
 
 Views
 -----
@@ -124,7 +124,7 @@ Clocks
 
 The block has two clocks, ``clk`` on port ``clk`` with a period of 1041.6 ps and ``aclk`` on port ``s_axi_aclk`` with 2083.2 ps. ``aclk`` is divided by two from ``clk`` outside the block and rises with every other edge of ``clk``. The block times the two as one synchronous family. Every path between them is a single-cycle path of ``clk`` and has no synchronizer, so both pins must be driven from one source with their rising edges aligned as described below. In scan shift both clocks run at 10 ns.
 
-The insertion delays below are those of the clock insertion reports of ``make views``. The arrivals are of the rising edge at the register and macro clock pins, with the SDC's 5% derates, from an ideal edge at the clock pin. The Liberty columns are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin of each Liberty view, which OpenSTA writes without the derates. The ``clk`` pins are those of 8,975 flip-flops and the read clocks of the six macros.
+The insertion delays below are those of the clock insertion reports of ``make views`` on run 08's final database. The arrivals are of the rising edge at the register and macro clock pins, with the SDC's 5% derates, from an ideal edge at the clock pin. The Liberty columns are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin of each Liberty view, which OpenSTA writes without the derates. The ``clk`` pins are those of 8,975 flip-flops and the read clocks of the six macros.
 
 .. list-table::
    :header-rows: 1
@@ -140,10 +140,10 @@ The insertion delays below are those of the clock insertion reports of ``make vi
    * - SS
      - ``clk``
      - 8,981
-     - 313.2
-     - 453.8
-     - 329.7
-     - 432.2
+     - 313.5
+     - 455.5
+     - 330.0
+     - 433.8
    * - SS
      - ``aclk``
      - 90
@@ -154,14 +154,14 @@ The insertion delays below are those of the clock insertion reports of ``make vi
    * - FF
      - ``clk``
      - 8,981
-     - 172.2
-     - 247.2
-     - 181.2
-     - 235.4
+     - 172.4
+     - 248.4
+     - 181.5
+     - 236.6
    * - FF
      - ``aclk``
      - 90
-     - 220.8
+     - 220.7
      - 262.0
      - 232.4
      - 249.5
@@ -317,13 +317,13 @@ The block is fed only through its M9 straps, which are its supply pins. They run
      - 5.96 to 7.56
      - 178.76 to 180.36
 
-The specification allows a static drop of 2% of 0.63 V, 12.6 mV, on each rail at SS and gives all of it to the block. Your grid's drop down to the straps adds to the block's. The sign-off of run 07 ran the workload at SS and counted each macro at its Liberty power plus 1.5 mW, about 6.8 mW a macro. That is more than the 1.5 mW a macro that the specification assumes, so the drop below is an upper bound for the specification's case.
+The specification allows a static drop of 2% of 0.63 V, 12.6 mV, on each rail at SS and gives all of it to the block. Your grid's drop down to the straps adds to the block's. The sign-off of run 08 ran the workload at SS and counted each macro at its Liberty power plus 1.5 mW, about 6.8 mW a macro. That is more than the 1.5 mW a macro that the specification assumes, so the drop below is an upper bound for the specification's case.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Quantity (run 07 sign-off, SS)
+   * - Quantity (run 08 sign-off, SS)
      - Value
    * - static drop on ``VDD``, estimate
      - 12.53 mV (1.99%)
@@ -334,7 +334,7 @@ The specification allows a static drop of 2% of 0.63 V, 12.6 mV, on each rail at
    * - power in the six macros, estimate
      - 40.9 mW
    * - leakage, estimate
-     - 1.30 mW
+     - 1.29 mW
 
 Reserved M7 tracks
 ------------------
@@ -350,29 +350,29 @@ The specification bounds the standard cells at most 35% SLVT and at least 30% RV
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Cells (run 07)
+   * - Cells (run 08)
      - Count
      - Share
    * - SLVT
-     - 4,285
-     - 4.4%
+     - 4,007
+     - 4.1%
    * - LVT
-     - 9,481
-     - 9.8%
+     - 10,194
+     - 10.5%
    * - RVT
-     - 83,397
-     - 85.8%
+     - 82,910
+     - 85.4%
    * - standard cells
-     - 97,163
+     - 97,111
      - 
    * - taps
      - 3,748
      - 
    * - fillers
-     - 57,730
+     - 57,728
      - 
    * - decaps
-     - 53,084
+     - 53,110
      - 
    * - ``fakeregfile_64x64`` macros
      - 6

@@ -131,7 +131,7 @@ The queue depth follows from the hold-off rule of the issue port. The sequencer 
 Size
 ----
 
-At ``MUL_DIGITS`` = 2 the flow's synthesis in run 07 gives 89,667 standard cells, 83,279 of them logic cells (cells other than buffers and tie cells), with 9,065 flip-flops and 10,496 um2 of standard-cell area. Layout adds buffers, the clock tree and tie cells, and run 07 ends with 97,163 placed cells. The earlier plan put the design at about 48,000 placed cells (49,000 in its list by unit), 7,000 flip-flops and 6,500 um2 of standard cells.
+At ``MUL_DIGITS`` = 2 the flow's synthesis gives 89,667 standard cells, 83,279 of them logic cells (cells other than buffers and tie cells), with 9,065 flip-flops and 10,496 um2 of standard-cell area, the same in runs 07 and 08. Layout adds buffers, the clock tree and tie cells, and run 08 (commit 8f219f6) ends with 97,111 placed cells, run 07 with 97,163. The earlier plan put the design at about 48,000 placed cells (49,000 in its list by unit), 7,000 flip-flops and 6,500 um2 of standard cells.
 
 The plan by unit below is the frozen RTL synthesized by ``scripts/unit_sizes.sh``. It repeats the flow's synthesis steps, with the slow-corner libraries of the three flavours, the flow's ABC area script and the same cells excluded, but keeps the hierarchy at the units listed and flattens everything else into them. A unit listed with sub-units counts only the cells outside them. Cells include buffers and tie cells, and the area is standard-cell area without the six macros. You can repeat the table with ``scripts/unit_sizes.sh``, which takes about 2.5 minutes on one core and writes its files to ``UNIT_BUILD_DIR`` (by default /var/cache/dfu-unitsize).
 
@@ -377,7 +377,7 @@ Port budgets count from the mean clock arrival at the registers. The accumulate 
 Power and IR drop
 -----------------
 
-The static drop must stay within 2% of 0.63 V, 12.6 mV, on each rail at the slow corner, with 1.5 mW added for each macro. The block is fed only through its M9 straps, so the whole 12.6 mV is the block's own share. Figures come from the sign-off run on the workload's activity and are estimates wherever they rest on the macro's typical-only view.
+The static drop must stay within 2% of 0.63 V, 12.6 mV, on each rail at the slow corner, with 1.5 mW added for each macro. The block is fed only through its M9 straps, so the whole 12.6 mV is the block's own share. Figures come from the sign-off run on the workload's activity and are estimates wherever they rest on the macro's typical-only view. That run counts each macro at its Liberty power on the workload plus the 1.5 mW, about 6.8 mW a macro and 40.9 mW for the six in run 08 (commit 8f219f6), which is more than the 1.5 mW a macro assumed here, so the measured drop is an upper bound for this section's case.
 
 Vt mix
 ------

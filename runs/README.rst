@@ -127,3 +127,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 97,163 placed
      - 12,011 cells, 57.3% utilization
      - 07_clean_rebuild.rst
+   * - one commit from an empty build folder; SPEF read before the SDC, SLVT step at the end of the eco stage
+     - 8f219f6
+     - rebuilt from an empty build folder to GDS, sign-off of the eco and final databases, views
+     - +5.0
+     - 0
+     - +8.7
+     - 0
+     - 0 router, 0 DRC
+     - 97,111 placed
+     - 12,007 cells, 57.3% utilization
+     - 08_one_commit.rst

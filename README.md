@@ -8,32 +8,36 @@ The picture is drawn by `flow/draw_layout.py` from the database named under it i
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/dfu.toml -j 12 --record` on the final database of commit 7ccf4c3 ended `SIGNOFF PASS dfu: 28 passed` (signoff 1.6d), with `signoff/pending` empty. The RTL is frozen (see the specification, section Floorplan). `make signoff` rebuilt every stage from an empty build folder to a routed, filled GDS and ran the sign-off command and the project's own checks on it (run 07, record in `runs/`); the speed stage after leakage recovery then met setup and slew without new routing. `signoff/pending` is empty. The picture is of run 07's first final database; the speed stage after it changed flavours only.
+The design is **signed off** at commit 8f219f6: `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` in a clean clone, from an empty build folder and without a pause, rebuilt every stage to a routed, filled GDS and ended `SIGNOFF PASS dfu: 29 passed` (signoff 1.6d), with every own check passing and `signoff/pending` empty (run 08, record in `runs/`). Before the Vt recovery, sign-off's timing and electrical checks on the eco stage's database passed (corners, parasitics, slack, electrical and clocks: setup SS +8.9 ps, hold FF +8.4 ps, no slew, capacitance or fanout violation), and the flow's slack equalled sign-off's on the 20 worst setup endpoints at SS and hold endpoints at FF within 0.1 ps on that database and 0.0 ps on the final one. The `[frozen]` check found the Vt recovery and speed stages resized 30,025 cells and added, removed or moved none, with no net rerouted. The RTL is frozen (see the specification, section Floorplan). The picture is of run 08's final database.
 
-Figures of run 07 come from `signoff run signoff/dfu.toml -j 12 --record` (signoff 1.6d) on the final database of commit 7ccf4c3, recorded in `runs/signoff.csv`; run 05 (commit baaa7e8) is the first routed database, for comparison.
+## Release 1.0
 
-| Target (specification) | Run 05, first route | Run 07, final database |
+Version 1.0 hands the block over with the figures of run 08 (commit 8f219f6): the Vt-recovered, routed and filled database signed off at `dfu`, and `make views` for the GDS, abstract LEF, Liberty and SPEF at SS and FF, the final netlist, the SDC of each mode and the Vt-count report, described in `doc/integration.rst`. No input of a flow stage and no sign-off configuration has changed since commit 8f219f6, so `make signoff` at the release commit finds every stage up to date by content and repeats the checks; `runs/signoff.csv` holds run 08's record, which a run with `--release` is compared with, and the own Vt count now sets taps, fill and macros apart. Closed: function, equivalence, timing in both modes at SS, TT and FF on the closed and on the final database, electrical rules, DRC, LVS, IR drop, power, Vt mix, the outline goal and the own checks. Open: the items below.
+
+## Figures
+
+The figures come from run 08 (commit 8f219f6), `signoff run signoff/dfu.toml -j 12 --record` through `make signoff`, recorded in `runs/signoff.csv`; run 07 is the earlier signed-off database, for comparison.
+
+| Target (specification) | Run 08, commit 8f219f6 | Run 07, commit 7ccf4c3 |
 |---|---|---|
-| function: bit-exact against the model | bench 15 of 15, gatesim 22 of 22 | the same |
-| coverage: 90% lines and branches | 100% lines, 98.9% branches (also in CI) | the same |
-| mutants: 85% of 30, 70% of 20 in control | 100%, 100% | pass |
+| function: bit-exact against the model | bench and gatesim pass | the same |
+| coverage: 90% lines and branches | 100% lines, 98.9% branches (also in CI) | 100% lines, 98.9% branches |
+| mutants: 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 100% |
 | equivalence, RTL match, structure, crossings | pass (scan compared with scan_en = 0) | pass |
 | add interval 1; (I - 1) x D below 16 and 34; divide 2 cycles a digit | 1.0; 14 and 32 at D = 2; 2.0 | the same |
-| about 48,000 placed cells; synthesized at most 1.5 x 96,000 | 96,876 placed (missed); 83,279 logic cells | 97,163 placed (missed); 83,279 logic cells |
-| setup at SS, 1041.6 ps | **-22.7 ps**, 43 endpoints, -392.7 ps in all | met: +5.0 ps; TT +154.7 ps, FF +223.2 ps (-19.9 ps on 5 input-port paths before the speed stage) |
-| hold at SS, TT, FF | **-1.2 ps** at FF on one macro write-data pin | met: SS +20.9 ps, TT +12.8 ps, FF +7.2 ps |
-| shift mode, 10 ns | setup +5.33 ns, hold as in func | setup +5.10 ns, hold as in func |
-| slew, capacitance, fanout | **52 pins** over 320 ps at SS | none (8 pins, worst 322.6 ps, before the speed stage's slew step) |
-| clock slew at TT under 60 ps; port registers near the mean | 43.3 ps; port skew 42.7 ps, clock skew 74.4 ps | 42.9 ps; port skew 43.2 ps, clock skew 74.5 ps |
-| utilization 54%, aspect 1.4 to 1 | 54.0%, 1.400 placed (run 04); 57.2% after the tree and repairs | 54.0%, 1.400 placed; 57.3% final |
-| die | 186.138 x 134.19 um (24,978 um2), core 181.818 x 129.87 um | the same |
-| routing on M1 to M7, every third M7 track free | 0 router violations; no shape on the 970 reserved tracks (own check) | the same; the abstract LEF keeps the 970 tracks open (own check) |
+| setup at SS, 1041.6 ps | met: SS +5.0 ps, TT +151.3 ps, FF +219.5 ps; eco database before Vt recovery: SS +8.9 ps | met: +5.0 ps; TT +154.7 ps, FF +223.2 ps |
+| hold at SS, TT, FF | met: SS +19.7 ps, TT +14.7 ps, FF +8.7 ps (eco database: FF +8.4 ps) | met: SS +20.9 ps, TT +12.8 ps, FF +7.2 ps |
+| shift mode, 10 ns | setup +5.09 ns, hold as in func | setup +5.10 ns, hold as in func |
+| slew, capacitance, fanout | none at any corner (eco database: none, after one slew driver to SLVT) | none (8 pins before the speed stage) |
+| clock slew at TT under 60 ps; port registers near the mean | 43.5 ps; port skew 42.8 ps, clock skew 73.3 ps | 42.9 ps; port skew 43.2 ps, clock skew 74.5 ps |
+| static IR drop within 2% at SS, 1.5 mW a macro | 12.53 mV, 1.99% (estimate; each macro at its Liberty power plus 1.5 mW, 40.9 mW for the six, so an upper bound for 1.5 mW a macro) | 12.53 mV, 1.99% (estimate) |
+| power on the workload, SS | 47.4 mW, 40.9 mW in the macros (estimate), leakage 1.29 mW | 47.4 mW, 40.9 mW in the macros (estimate), leakage 1.30 mW |
+| Vt mix: SLVT at most 35%, RVT at least 30% | 4.1% SLVT (4,007), 10.5% LVT, 85.4% RVT (own Vt count) | 4.4% SLVT, 9.8% LVT, 85.8% RVT |
+| size: about 48,000 placed cells (earlier estimate); synthesized at most 1.5 x 96,000 | plan at D = 2: 86,561 cells, 81,259 logic, by unit (specification, section Size); measured 83,279 logic cells synthesized, 97,111 placed | 83,279 logic cells; 97,163 placed |
+| utilization 54%, aspect 1.4 to 1 | 54.0%, 1.400 placed; 57.3% final | 54.0%, 1.400 placed; 57.3% final |
+| die | 186.138 x 134.19 um (24,978 um2, goal at most 24,980), core 181.818 x 129.87 um | the same |
+| routing on M1 to M7, every third M7 track free | 0 router violations; no shape on the 970 reserved tracks (own check) | the same |
 | DRC, LVS | 0 violations (markers of stock-block rules aside), LVS pass | the same |
-| static IR drop within 2% at SS, 1.5 mW a macro | 12.58 mV, 1.996% (estimate: typical-only macro view) | 12.53 mV, 1.99% (estimate) |
-| power on the workload, SS | 49.1 mW, 40.9 mW of it in the macros' typical-only view (estimate), leakage 2.70 mW | 47.4 mW, 40.9 mW in the macros (estimate), leakage 1.30 mW |
-| Vt mix: SLVT at most 35%, RVT at least 30% | 29.1% SLVT, 8.9% LVT, 62.0% RVT (own Vt count) | 4.4% SLVT, 9.8% LVT, 85.8% RVT (own Vt count) |
-
-The own checks passed on run 07's databases: floorplan check on the placed database, scan shift through all 16 chains and the four-state reset simulation of the final netlist, Vt count, M7 reservation of the routed database and of the abstract LEF, and each check's bad input failing.
 
 ## Using the repository
 
@@ -45,7 +49,7 @@ Flow targets, in order: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `stitch
 
 Every stage on the routed database opens it the way sign-off does, with the extracted parasitics of each corner read before the SDC, whose port budgets count from the clock arrivals at the time it is read. The `eco` stage repairs timing and slew on the route stage's extraction, legalizes the new cells around locked ones and routes the changed nets again (`flow/eco.tcl`, `flow/eco_route.sh`). It first tries to keep every other wire; where the router stops on a kept net's pin without an access point (DRT-1231) it unroutes that net and tries once more, and then routes every net again from the kept guides. `flow/eco_close.tcl` then moves the cells of setup paths under 5 ps and the drivers of pins over the slew limit to SLVT, so `6_eco.odb` is the closed database. The `leakage` stage only swaps flavours and keeps closure, and the `speed` stage repeats the SLVT step for anything that the recovery left.
 
-`make signoff` rebuilds every stage that is out of date, from a clean checkout all the way to GDS. It then runs sign-off's timing and electrical checks on the closed database of the eco stage (`-D database=6_eco.odb --only corners,parasitics,slack,electrical,clocks`, into `build/signoff-eco`), the full `signoff run signoff/dfu.toml` on the final database (its `[frozen]` check compares it with `6_eco.odb`), and the project's own checks: the comparison of the flow's 20 worst setup endpoints at SS and hold endpoints at FF with sign-off's slack (`scripts/compare_slack.py`, 2 ps), on both databases; the floorplan check on the placed database (utilization, aspect ratio, halos, pin edges, macro orientation, scan flops, routing layers, M7 reservation); the scan shift simulation through all 16 chains and the four-state reset simulation of the final netlist; the Vt count; the check that no shape of the block lies on a reserved M7 track; and `scripts/own_check_faults.sh`, which feeds each own check a bad input that it must fail. It takes about four hours at 12 threads (run 07: route 2.1 h, eco 1.4 h), so it runs outside CI. `SIGNOFF_ARGS` passes options to the sign-off command, such as `-j 12 --record` or `--release`.
+`make signoff` rebuilds every stage that is out of date, from a clean checkout all the way to GDS. It then runs sign-off's timing and electrical checks on the closed database of the eco stage (`-D database=6_eco.odb --only corners,parasitics,slack,electrical,clocks`, into `build/signoff-eco`), the full `signoff run signoff/dfu.toml` on the final database (its `[frozen]` check compares it with `6_eco.odb`), and the project's own checks: the comparison of the flow's 20 worst setup endpoints at SS and hold endpoints at FF with sign-off's slack (`scripts/compare_slack.py`, 2 ps), on both databases; the floorplan check on the placed database (utilization, aspect ratio, halos, pin edges, macro orientation, scan flops, routing layers, M7 reservation); the scan shift simulation through all 16 chains and the four-state reset simulation of the final netlist; the Vt count; the check that no shape of the block lies on a reserved M7 track; and `scripts/own_check_faults.sh`, which feeds each own check a bad input that it must fail. It took 5 h 21 min to reach sign-off at 12 threads in run 08 (route 1.7 h, eco 2.1 h of which 49 minutes were the failed incremental attempts), and about 20 minutes more for the checks, so it runs outside CI. `SIGNOFF_ARGS` passes options to the sign-off command, such as `-j 12 --record` or `--release`.
 
 `make views` writes the hand-off views into `build/dfu/views`: GDS, netlist, abstract LEF with the reserved M7 tracks open, Liberty and SPEF for SS and FF (one corner a session, without driving cells), the SDC of each mode written as plain commands and read back on its own, the clock insertion delays, and the Vt-count report. `doc/integration.rst` describes them for the chip team.
 
@@ -63,10 +67,10 @@ Every stage on the routed database opens it the way sign-off does, with the extr
 
 `signoff/pending` is empty. What is left:
 
-- Margins are thin: setup +5.0 ps at SS and hold +7.2 ps at FF; the IR drop of 1.99% leaves 0.07 mV and rests on the macro's typical-only view.
-- The eco and leakage stages read the SDC before the parasitics, so their port budgets count from clock arrivals without the clock wires and they read input-port paths about 25 ps better than sign-off; only the speed stage reads the SPEF first. Their repairs should read it first too.
-- The eco stage's detailed route, from the kept guides, loses about 25 ps of the repair's estimated margin; the speed stages win it back without new routing.
-- The leakage stage and flow/clock_network.tcl hold the same clock-trace procedure; the leakage stage should source the shared file when it is next changed (its content hash would redo the stage).
-- Size: about 97,200 placed cells against the planned 48,000. The register file's bypass muxes and the multiplier's carry-save tree are the largest parts.
+- Margins are thin: setup +5.0 ps at SS and hold +8.7 ps at FF. The IR drop of 1.99% leaves 0.07 mV and rests on the macro's typical-only view, counted at its Liberty power plus 1.5 mW a macro, so it is an upper bound for the specification's 1.5 mW.
+- The incremental ECO route is not landed. With the other wires kept, the router stops on pins of kept nets that it rips up (DRT-1231, three pins in two attempts in run 08), so the eco stage falls back to routing every net again from the kept guides, which costs about 30 ps of the repair's estimate and the 49 minutes of the failed attempts. The SLVT step of `flow/eco_close.tcl` makes the margin up, and it also moved one slew violator's driver to SLVT, where a buffer would be the fix at the cause.
+- Clock skew is 73.3 ps at SS, 92% of it between clock-gate domains, and 71% of the hold buffers sit on scan links between domains (run 08 record). Leaf delays decided on routed arrivals and chains ordered within clock-gate domains are the next steps; neither was tried.
+- With ideal edges at both clock pins and no driving cells, the clk-to-aclk register paths miss hold (SS -38.5 ps, FF -9.5 ps in the views of run 07's database), since the block was closed with the SDC's drivers on the clock pins. The integration notes give the window that the top must keep.
+- In the flow's shift-mode sessions the kit's stock clock-gate Liberty passes only the falling clock edge with scan_en at 1, so `dfu_shift.sdc` takes its port references from ungated registers, unlike sign-off.
+- Size: 97,111 placed cells against the earlier estimate of 48,000; the specification's section Size gives the plan by unit at MUL_DIGITS = 2.
 - The unit regions of the floorplan are not fenced, and the placer spreads the multiplier/divider into the spine (see the picture).
-- Run 07 began at commit 8b9ed14; the eco, leakage and views scripts of later commits were pulled into the same clone before those stages ran, and the speed stage was added at the end, so the stages before each pull hash the same at commit 7ccf4c3; the whole chain has not yet run in one piece at that commit.

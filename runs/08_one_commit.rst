@@ -271,4 +271,21 @@ Before and after
      - 25 ps on input ports (SDC read first)
      - 0.1 ps on the eco database, 0.0 ps on the final one
 
-Not run: ``make signoff`` with ``--release``, which compares a run with runs/signoff.csv; antenna checks (the kit has no antenna rules).
+Not run: antenna checks (the kit has no antenna rules).
+
+Release run
+-----------
+
+``make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --release"`` in a clean clone of commit ac4a137, the release commit, with a hard-linked copy of this run's build folder. Every stage was up to date by content, so the run repeated the checks on run 08's databases:
+
+.. code-block:: text
+
+   eco database: SIGNOFF PARTIAL dfu (not signed off): 5 passed
+   compare_slack: 40 endpoints, largest difference 0.1 ps, 0 over 2.0 ps
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS dfu: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   compare_slack: 40 endpoints, largest difference 0.0 ps, 0 over 2.0 ps
+   own_check_faults: all 5 checks failed on their bad input
+   signoff: every check passed
+
+report.json gives ``release: true``. The record check found all 33 recorded figures within 2% of runs/signoff.csv.

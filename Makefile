@@ -134,7 +134,7 @@ eco: route
 	  $(OPENROAD) flow/eco.tcl && OPENROAD="$(OPENROAD)" flow/eco_route.sh)
 
 leakage: eco
-	$(call stage,leakage,6_leakage.odb,$(BUILD_DIR)/eco.hash $(COMMON) flow/reports.tcl flow/clock_network.tcl flow/leakage.tcl $(SETTINGS)/leakage.tcl,\
+	$(call stage,leakage,6_leakage.odb,$(BUILD_DIR)/eco.hash $(COMMON) flow/reports.tcl flow/clock_network.tcl flow/speed_step.tcl flow/leakage.tcl $(SETTINGS)/leakage.tcl,\
 	  $(OPENROAD) flow/leakage.tcl)
 
 speed: leakage
@@ -185,6 +185,12 @@ signoff: final
 	openroad -python -no_splash -exit scripts/vt_count.py $(BUILD_DIR)/final.odb || failed="$$failed vt_count"; \
 	openroad -python -no_splash -exit scripts/check_m7_reservation.py $(BUILD_DIR)/final.odb || \
 	  failed="$$failed check_m7_reservation"; \
+	CHECK_DATABASE=$(BUILD_DIR)/final.odb HOLD_BUFFER_REPORT=$(BUILD_DIR)/hold_buffers.rpt \
+	  $(OPENROAD) scripts/count_hold_buffers.tcl || failed="$$failed count_hold_buffers"; \
+	CHECK_DATABASE=$(BUILD_DIR)/6_eco.odb CHECK_SPEF=build/signoff-eco/parasitics/SS.spef \
+	  CROSSING_WORK=$(BUILD_DIR)/crossings_eco scripts/check_crossings.sh || failed="$$failed check_crossings_eco"; \
+	CHECK_DATABASE=$(BUILD_DIR)/final.odb CHECK_SPEF=build/signoff-full/parasitics/SS.spef \
+	  CROSSING_WORK=$(BUILD_DIR)/crossings_final scripts/check_crossings.sh || failed="$$failed check_crossings"; \
 	scripts/own_check_faults.sh || failed="$$failed own_check_faults"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"

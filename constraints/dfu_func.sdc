@@ -6,6 +6,13 @@ create_clock -name aclk -period 2083.2 [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Allow the top 20 ps between the rising edges at the two clock pins, either way. Inter-clock
+# uncertainty replaces each clock's own, so the values carry the 30 and 8 ps above as well.
+set_clock_uncertainty -from clk -to aclk -setup 50
+set_clock_uncertainty -from aclk -to clk -setup 50
+set_clock_uncertainty -from clk -to aclk -hold 28
+set_clock_uncertainty -from aclk -to clk -hold 28
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -14,7 +21,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The crossing check times ideal edges at the clock pins, with the transitions that the top may
+# deliver there, by setting clock_pin_transition to a list of pin and transition pairs.
+if {[info exists ::clock_pin_transition]} {
+  set driven_inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni [dict keys $::clock_pin_transition]} {
+      lappend driven_inputs $port
+    }
+  }
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
+  dict for {pin transition} $::clock_pin_transition {
+    set_input_transition $transition [get_ports $pin]
+  }
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # On-chip variation

@@ -115,9 +115,19 @@ Clocks and resets
      - 2083.2 ps
      - AXI4-Lite slave, ``rst_n`` sampling register
 
-The core clock is taken at 3:10 from the 3.2 GHz memory clock. ``aclk`` is divided by two outside the block and rises with every other edge of ``clk``, so the two are timed as one synchronous family and every path between them is a single-cycle path of ``clk``. No synchronizer is used. Because every AXI register exchanges data with the core, the two clock trees are balanced against each other.
+The core clock is taken at 3:10 from the 3.2 GHz memory clock. ``aclk`` is divided by two outside the block and rises with every other edge of ``clk``, so the two are timed as one synchronous family and every path between them is a single-cycle path of ``clk``. No synchronizer is used.
 
-In scan shift (mode ``shift``) both clocks run at 10 ns and ``scan_en`` is held at 1. The 16 chains never mix the two clock domains.
+The top must deliver the rising edges of the two clocks at their pins within 20 ps of each other, either way, with the transition of each pin inside the band that the integration notes give. The paths between the two clocks are closed for that offset. The SDC adds it to their uncertainty, 50 ps for setup and 28 ps for hold in both directions, since inter-clock uncertainty replaces the clocks' own 30 and 8 ps.
+
+Each clock pin drives one ``BUFx12`` root buffer placed at the pin, so the two pins present the same load and an outside driver or an ideal edge delays both trees alike. Below the root buffers the trees are built by the layout flow:
+
+- Sinks are clustered and buffered by the tree builder. The six macros are taken off the tree while it is built and then hung on a buffer of their own, tapped from the level of the ``clk`` tree whose arrival lies nearest the mean register arrival.
+- Register leaves of ``clk`` that arrive more than 40 ps before the latest get delay buffers up to 20 ps before it, which bounds the skew between clock-gate domains.
+- ``aclk`` is delayed against ``clk`` (or ``clk`` against ``aclk``) by delay cells after its root buffer. Their number is the one that leaves the largest worst slack over the register paths between the two clocks, setup and hold, both directions, at the slow and the fast corner together, since one count has to suit both corners.
+
+In scan shift (mode ``shift``) both clocks run at 10 ns and ``scan_en`` is held at 1. The 16 chains never mix the two clock domains: chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``aclk`` flip-flops.
+
+Within each clock, the chains are ordered clock-gate domain by domain, so that a flip-flop's scan input comes from a flip-flop behind the same clock gate wherever the chain allows. Each domain is walked through horizontal bands 4.32 um high in alternating directions, the next domain is the one whose first or last flip-flop lies nearest the end of the walk so far, and the walk is cut into chains of equal length (within one flip-flop). A scan link between two gate domains sees their skew as hold, while a link within one domain sees almost none.
 
 ``rst_n`` is sampled by an ``aclk`` register and registered once more on ``clk`` before it acts, so the AXI side sees a core reset at the same edge as the core and can hold off core-domain accesses. ``s_axi_aresetn`` is registered once on ``aclk``. The exact edges, the minimum lengths (4 ``clk`` cycles and 2 ``aclk`` cycles) and what each reset clears are in the interface document. Each minimum length covers the other domain's sampling edge whatever the phase: 4 ``clk`` cycles always contain two ``aclk`` edges.
 

@@ -108,6 +108,16 @@ foreach macro [find_macros] {
     [microns $distance]]
 }
 
+# Put a root buffer of the same size right at each clock pin, so that whatever drives the pins
+# from outside sees the same small load on both and delays both trees alike. The clk port
+# otherwise drove 84 um of wire to the tree's first buffer, 15 fF against 1 fF on s_axi_aclk.
+foreach port {clk s_axi_aclk} {
+  set term [$block findBTerm $port]
+  lassign [$term getFirstPinLocation] found x y
+  insert_buffer -buffer_cell $clock_root_buffer -net [[$term getNet] getName] \
+    -location [list [microns $x] [microns $y]] -buffer_name clkroot_$port
+}
+
 # Propagated clocks from here on. Estimate the wires only once the clocks propagate, since the
 # estimate leaves ideal clock nets without parasitics.
 set ::clock_tree_built 1
@@ -194,44 +204,205 @@ set delay_cells [delay_early_leaves [expr {$latest - $leaf_delay_below_latest}] 
   $leaf_delay_buffer $leaf_delay_rounds]
 puts "Inserted $delay_cells leaf delay cells"
 
-# Balance the two trees. Every AXI register exchanges data with the core, so the earlier clock
-# gets buffers at its root until the mean arrivals at the slow corner agree.
-proc root_net {clock} {
-  set port [[ord::get_db_block] findBTerm [sta::get_name [lindex [[sta::find_clock $clock] sources] 0]]]
-  return [[$port getNet] getName]
+# Move each macro's clock buffer up the tree until the macro is clocked near the mean register.
+# Hung above the nearest register leaf, the macros were clocked 45 to 65 ps after the mean, which
+# cost about 300 hold buffers on their data inputs.
+proc pin_arrival {name} {
+  set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+  return [expr {[dict get $found clk slow] * 1e12}]
 }
 
-set step 0
-set inserted 0
-for {set round 0} {$round < 10} {incr round} {
-  set clk_latency [mean_clock_arrival clk slow]
-  set aclk_latency [mean_clock_arrival aclk slow]
-  puts [format "Mean register clock arrival, slow corner: clk %.1f ps, aclk %.1f ps" $clk_latency $aclk_latency]
-  set gap [expr {abs($clk_latency - $aclk_latency)}]
-  if {$round > 0} {
-    set step [expr {($last_gap - $gap) / $count}]
-  }
-  if {$gap <= $balance_tolerance || ($step > 0 && $gap <= $step / 2)} {
-    break
-  }
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
 
-  # Insert one cell first to learn its delay, then as many as the gap needs
-  set count [expr {$step > 0 ? max(1, round($gap / $step)) : 1}]
-  set early [expr {$clk_latency < $aclk_latency ? "clk" : "aclk"}]
-  set net [$block findNet [root_net $early]]
-  lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $balance_buffer -net [$net getName] -location [list [microns $x] [microns $y]] \
-      -buffer_name clkbal_${early}_$inserted
-    incr inserted
+# Each level up the tree takes 40 to 50 ps off, so the buffer goes on the net whose arrival, plus
+# the buffer and its wire as measured where it hangs now, lies nearest the mean.
+set register_mean [mean_clock_arrival clk slow]
+foreach macro [find_macros] {
+  set buffer [$block findInst clkmacro_[string map {/ _} [$macro getName]]]
+  set input [input_pin $buffer]
+  set macro_time [expr {[tcl::mathop::+ {*}[lmap name $macro_clock_pins {
+    pin_arrival [$macro getName]/$name
+  }]] / [llength $macro_clock_pins]}]
+  set buffer_delay [expr {$macro_time - [net_arrival [$input getNet]]}]
+  set best ""
+  set best_offset inf
+  set net [$input getNet]
+  while {![llength [$net getBTerms]]} {
+    set offset [expr {[net_arrival $net] + $buffer_delay - $register_mean}]
+    puts [format "Macro %s on %s: about %.1f ps after the register mean" [$macro getName] [$net getName] $offset]
+    if {abs($offset) < abs($best_offset)} {
+      set best $net
+      set best_offset $offset
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]] || [string match clkroot_* [$driver getName]]} {
+      break
+    }
+    set net [[input_pin $driver] getNet]
   }
-  set last_gap $gap
+  $input disconnect
+  $input connect $best
+}
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+foreach macro [find_macros] {
+  set offset [expr {[tcl::mathop::+ {*}[lmap name $macro_clock_pins {
+    pin_arrival [$macro getName]/$name
+  }]] / [llength $macro_clock_pins] - $register_mean}]
+  puts [format "Macro %s clocked %.1f ps after the register mean" [$macro getName] $offset]
+}
+
+# Worst slack of the register paths between the two clocks, in each direction, check and corner.
+# Port paths are left out, since their budgets follow the tree only once the SDC is read again.
+proc crossing_slacks {} {
+  set slacks {}
+  foreach {from to} {clk aclk aclk clk} {
+    foreach {check delay} {setup max hold min} {
+      foreach corner {slow fast} {
+        set paths [find_timing_paths -from [all_registers -clock [get_clocks $from] -clock_pins] \
+          -to [all_registers -clock [get_clocks $to] -data_pins] -path_delay $delay -scenes $corner \
+          -group_path_count 1]
+        set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : inf}]
+        dict set slacks $from,$check,$corner $slack
+      }
+    }
+  }
+  return $slacks
+}
+
+proc report_crossings {title slacks} {
+  puts "Crossings $title"
+  dict for {key slack} $slacks {
+    puts [format "  %-18s %.1f ps" $key $slack]
+  }
+}
+
+# Balance the two trees on the crossings. Every AXI register exchanges data with the core, and
+# the top may deliver the two edges 20 ps apart either way, so aclk is delayed (or clk, for a
+# negative count) by the number of root buffers that leaves the worst crossing slack of either
+# direction, setup or hold, at either corner the largest. Each buffer's delay is measured at
+# both corners, since one count has to suit both.
+proc worst_crossing {slacks steps count} {
+  set worst inf
+  dict for {key slack} $slacks {
+    lassign [split $key ,] from check corner
+    set sign [expr {($from eq "clk") == ($check eq "setup") ? 1 : -1}]
+    set worst [expr {min($worst, $slack + $sign * $count * [dict get $steps $corner])}]
+  }
+  return $worst
+}
+
+proc only_load {net} {
+  set loads [lmap pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    $pin getInst
+  }]
+  if {[llength $loads] != 1} {
+    error "[$net getName] has [llength $loads] loads, not one"
+  }
+  return [lindex $loads 0]
+}
+
+proc root_buffer {port} {
+  return [only_load [[[ord::get_db_block] findBTerm $port] getNet]]
+}
+
+# The tool appends a number to each name given to insert_buffer
+set balance_cells 0
+proc insert_root_buffers {port count} {
+  global balance_buffer balance_cells
+  set block [ord::get_db_block]
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net [[[root_buffer $port] getFirstOutput] getNet]
+    insert_buffer -buffer_cell $balance_buffer -net [$net getName] -location [list [microns $x] [microns $y]] \
+      -buffer_name clkbal_${port}_$balance_cells
+    incr balance_cells
+  }
   estimate_parasitics -placement
 }
-if {$round == 10} {
-  error "the clk and aclk trees did not balance"
+
+# Take the first delay cell after a root buffer out, by moving its loads onto the root's net
+proc remove_root_buffer {port} {
+  set block [ord::get_db_block]
+  set inst [only_load [[[root_buffer $port] getFirstOutput] getNet]]
+  if {![string match clkbal_* [$inst getName]]} {
+    error "no delay cell after the root buffer of $port"
+  }
+  set input [[input_pin $inst] getNet]
+  set output [[$inst getFirstOutput] getNet]
+  foreach pin [$output getITerms] {
+    if {[$pin getInst] ne $inst} {
+      $pin disconnect
+      $pin connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
 }
-puts "Inserted $inserted balancing cells"
+
+close_stage 5_cts_tree.odb
+set before [crossing_slacks]
+report_crossings "before balancing" $before
+set arrivals_before [lmap corner {slow fast} {mean_clock_arrival aclk $corner}]
+insert_root_buffers s_axi_aclk 1
+set arrivals_after [lmap corner {slow fast} {mean_clock_arrival aclk $corner}]
+set steps {}
+foreach corner {slow fast} before_time $arrivals_before after_time $arrivals_after {
+  dict set steps $corner [expr {$after_time - $before_time}]
+  puts [format "Root delay cell at the %s corner: %.1f ps" $corner [dict get $steps $corner]]
+}
+set best 0
+set best_slack [worst_crossing $before $steps 0]
+for {set count -$balance_range} {$count <= $balance_range} {incr count} {
+  set slack [worst_crossing $before $steps $count]
+  puts [format "  %d delay cells on aclk: worst crossing slack %.1f ps" $count $slack]
+  if {$slack > $best_slack + 0.1} {
+    set best $count
+    set best_slack $slack
+  }
+}
+puts [format "Balance: %d delay cells on aclk predicted, worst crossing slack %.1f ps" $best $best_slack]
+if {$best > 0} {
+  insert_root_buffers s_axi_aclk [expr {$best - 1}]
+} else {
+  remove_root_buffer s_axi_aclk
+  insert_root_buffers clk [expr {-$best}]
+}
+
+# Correct the count by one cell at a time on the timing itself
+proc worst_slack {slacks} {
+  return [tcl::mathfunc::min {*}[dict values $slacks]]
+}
+if {$best > 0} {
+  set slack [worst_slack [crossing_slacks]]
+  foreach direction {1 -1} {
+    while {$best + $direction >= 1} {
+      if {$direction > 0} {
+        insert_root_buffers s_axi_aclk 1
+      } else {
+        remove_root_buffer s_axi_aclk
+      }
+      set trial [worst_slack [crossing_slacks]]
+      puts [format "  %d delay cells on aclk: worst crossing slack %.1f ps" [expr {$best + $direction}] $trial]
+      if {$trial <= $slack + 0.1} {
+        if {$direction > 0} {
+          remove_root_buffer s_axi_aclk
+        } else {
+          insert_root_buffers s_axi_aclk 1
+        }
+        break
+      }
+      incr best $direction
+      set slack $trial
+    }
+  }
+}
+report_crossings "with $best delay cells on aclk" [crossing_slacks]
 
 read_sdc $sdc_func
 estimate_parasitics -placement

@@ -50,6 +50,42 @@ puts "Timing on the routed database, extracted"
 report_corners
 report_electrical
 
+file delete -force $build_dir/6_eco.odb $build_dir/6_eco_repaired.odb
+
+# Close by flavour swaps first, which keep every footprint and wire, so that nothing is routed
+# again: cells of setup paths and drivers of slew violators to SLVT, then cells of hold paths one
+# flavour slower where setup allows it.
+source $::env(PROJECT_ROOT)/flow/settings/leakage.tcl
+source $::env(PROJECT_ROOT)/flow/speed_step.tcl
+set faster [speed_step $build_dir/6_route.spef]
+set slower [hold_step $build_dir/6_route.spef $eco_swap_hold_margin $eco_swap_setup_guard $speed_rounds]
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
+}]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "ECO swaps: %d cells to SLVT, %d one flavour slower; setup WNS %.1f ps, hold WNS %.1f ps,\
+  %d slew or capacitance violations" [dict size $faster] [dict size $slower] $setup $hold $electrical]
+if {$setup >= $final_margin && $hold >= 0 && !$electrical} {
+  dict for {name master} [dict merge $faster $slower] {
+    puts "ECO swap: $name $master -> [[[$block findInst $name] getMaster] getName]"
+  }
+  write_worst_endpoints $build_dir/6_eco_worst.tsv 20
+  file copy -force $build_dir/6_route.spef $build_dir/6_eco.spef
+  close_stage 6_eco.odb
+  write_def $build_dir/6_eco.def
+  exit
+}
+
+# Otherwise take the swaps back, add and resize cells, and route again
+puts "ECO: the swaps leave the design open, so cells are added and every net is routed again"
+dict for {name master} [dict merge $faster $slower] {
+  replace_cell [sta::find_instance $name] $master
+}
+read_parasitics_and_constraints $build_dir/6_route.spef
+report_corners
+report_electrical
+
 set cells_before [cell_signatures]
 set nets_before [net_signatures]
 
@@ -130,67 +166,6 @@ dict for {name pins} $nets_after {
 }
 puts "ECO: [dict size $cells_after] cells ([expr {[dict size $cells_after] - [dict size $cells_before]}] net),\
   [dict size $changed_cells] new or changed, $removed removed; $rerouted nets routed again"
-
-# Take the wires off the signal nets of the cells beside each new or changed cell as well, since
-# those cells' pin access changes with their neighbours. With only the changed nets unrouted, the
-# router stopped 27 minutes into its first iteration on a scan-enable pin beside a new cell, which
-# no longer had an access point for its kept wire (DRT-1231, run 07).
-source $::env(PROJECT_ROOT)/flow/clock_network.tcl
-set clock_nets {}
-foreach name [dict keys [clock_network]] {
-  foreach pin [[$block findInst $name] getITerms] {
-    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-      dict set clock_nets [[$pin getNet] getName] 1
-    }
-  }
-}
-foreach port {clk s_axi_aclk} {
-  dict set clock_nets [[[$block findBTerm $port] getNet] getName] 1
-}
-set bin [database_units 2.0]
-set bins {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    dict lappend bins $x,[expr {[$box yMin] / $bin}] $inst
-  }
-}
-set halo [database_units $eco_neighbour_halo]
-set neighbours {}
-foreach name [dict keys $changed_cells] {
-  set box [[$block findInst $name] getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y0 [$box yMin]
-  set y1 [$box yMax]
-  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-    for {set y [expr {$y0 / $bin - 1}]} {$y <= $y1 / $bin + 1} {incr y} {
-      if {![dict exists $bins $x,$y]} {
-        continue
-      }
-      foreach inst [dict get $bins $x,$y] {
-        set other [$inst getBBox]
-        if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
-          dict set neighbours [$inst getName] 1
-        }
-      }
-    }
-  }
-}
-set ripped 0
-foreach name [dict keys $neighbours] {
-  foreach pin [[$block findInst $name] getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $clock_nets [$net getName]]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
-    }
-  }
-}
-puts "ECO: [dict size $neighbours] cells beside the changed ones; wires of $ripped more nets removed"
 
 # Global route skips every net that has wires, so it routes the unrouted nets alone and gives them
 # fresh guides. Every other net keeps its wires and the guides it was routed on.

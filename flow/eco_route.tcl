@@ -9,56 +9,19 @@ source $::env(PROJECT_ROOT)/flow/settings/eco.tcl
 open_routed 6_eco_repaired.odb
 
 set block [ord::get_db_block]
-set mode $::env(ECO_ROUTE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
-# Unroute the nets of pins that a failed incremental attempt found without an access point
-if {$mode eq "incremental" && [info exists ::env(ECO_RIP_PINS)]} {
-  set ripped 0
-  foreach name [split $::env(ECO_RIP_PINS)] {
-    if {$name eq ""} {
-      continue
-    }
-    set split [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL" || [set pin [$inst findITerm [string range $name [expr {$split + 1}] end]]] eq "NULL"} {
-      error "eco route: pin $name not found"
-    }
-    set net [$pin getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
-    }
-  }
-  puts "ECO route: wires of $ripped nets removed for pins without access"
-}
-
-# Unroute every signal net for the full route, which keeps the guides
-if {$mode eq "full"} {
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
-    }
-  }
-  puts "ECO route: wires of $unrouted nets removed; their guides stay"
-}
-
-# Route
-set routed 0
+# Unroute every signal net, which keeps the guides
 set unrouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr unrouted
-  } else {
-    incr routed
   }
 }
-puts "ECO route ($mode): $routed nets keep their wires, $unrouted to route"
+puts "ECO route: wires of $unrouted nets removed; their guides stay"
+
+# Route
 detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/6_eco_antennas.rpt
 

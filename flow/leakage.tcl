@@ -4,6 +4,7 @@ source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/reports.tcl
 source $::env(PROJECT_ROOT)/flow/settings/leakage.tcl
 source $::env(PROJECT_ROOT)/flow/clock_network.tcl
+source $::env(PROJECT_ROOT)/flow/speed_step.tcl
 open_routed 6_eco.odb
 read_parasitics_and_constraints $build_dir/6_eco.spef
 set block [ord::get_db_block]
@@ -91,20 +92,6 @@ proc take_back {swapped_var names} {
   return $count
 }
 
-# Worst setup slack over a cell's pins, in ps
-proc cell_slack {inst} {
-  set worst inf
-  foreach pin [$inst getITerms] {
-    if {[$pin isInputSignal] || [$pin isOutputSignal]} {
-      set slack [get_property [sta::find_pin [$inst getName]/[[$pin getMTerm] getName]] slack_max]
-      if {$slack ne "" && $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
 puts "Before recovery"
 report_corners
 report_shares
@@ -130,7 +117,7 @@ foreach {from to} {SL L L R} {
     if {[get_lib_cells -quiet */$target] eq "" || [[ord::get_db] findMaster $target] eq "NULL"} {
       continue
     }
-    if {[cell_slack $inst] > $swap_margin && [cell_slew $inst] < $slew_guard} {
+    if {[cell_setup_slack $inst] > $swap_margin && [cell_slew $inst] < $slew_guard} {
       dict set swapped [$inst getName] $master
     }
   }
@@ -145,7 +132,7 @@ foreach {from to} {SL L L R} {
   for {set round 0} {$round < $revert_rounds} {incr round} {
     set reverted 0
     dict for {name master} $swapped {
-      if {[cell_slack [$block findInst $name]] < $final_margin} {
+      if {[cell_setup_slack [$block findInst $name]] < $final_margin} {
         replace_cell [sta::find_instance $name] $master
         dict unset swapped $name
         incr reverted

@@ -57,8 +57,9 @@ route_globally 6_congestion.rpt
 puts "Timing at global route"
 report_corners
 
-# Repair on global-route parasitics
-repair_design -max_utilization $max_utilization
+# Repair on global-route parasitics. Slew and capacitance get a margin, since run 08's detailed
+# route left 56 pins over the slew limit that the global route had seen clean.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_utilization $max_utilization
 detailed_placement
 route_globally 6_congestion_design.rpt
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization

@@ -6,8 +6,9 @@ open_stage 4_gpl.odb
 
 set block [ord::get_db_block]
 
-# Find the port that clocks a pin, through buffers, inverters and clock gates
-proc clock_root {iterm} {
+# Find the port that clocks a pin through buffers and inverters, and through clock gates too
+# unless the first clock gate is asked for
+proc clock_source {iterm {stop_at_gate 0}} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach term [$net getBTerms] {
@@ -24,7 +25,9 @@ proc clock_root {iterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^ICG} $master]} {
+    if {[regexp {^ICG} $master] && $stop_at_gate} {
+      return [$inst getName]
+    } elseif {[regexp {^ICG} $master]} {
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
@@ -39,7 +42,7 @@ proc clock_root {iterm} {
 set domains {}
 foreach inst [$block getInsts] {
   if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
-    dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+    dict lappend domains [clock_source [$inst findITerm CLK]] $inst
   }
 }
 dict for {root flops} $domains {
@@ -74,6 +77,54 @@ proc band_order {flops band_height} {
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
+  return $ordered
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Order a clock root's flops domain by domain, so that a scan link joins two clock-gate domains
+# only where one domain ends. Each domain is walked in bands, and the next domain is the one
+# whose first or last flop lies nearest the end of the walk so far.
+proc domain_order {flops band_height} {
+  set domains {}
+  foreach flop $flops {
+    dict lappend domains [clock_source [$flop findITerm CLK] 1] $flop
+  }
+  set walks {}
+  dict for {gate members} $domains {
+    dict set walks $gate [band_order $members $band_height]
+  }
+  set ordered {}
+  set first [lindex [band_order [lmap walk [dict values $walks] {lindex $walk 0}] $band_height] 0]
+  dict for {gate walk} $walks {
+    if {[lindex $walk 0] eq $first} {
+      set next $gate
+    }
+  }
+  while {[dict size $walks]} {
+    set walk [dict get $walks $next]
+    if {[llength $ordered] && [distance [lindex $ordered end] [lindex $walk end]] <
+                              [distance [lindex $ordered end] [lindex $walk 0]]} {
+      set walk [lreverse $walk]
+    }
+    lappend ordered {*}$walk
+    dict unset walks $next
+    set best inf
+    dict for {gate walk} $walks {
+      foreach end [list [lindex $walk 0] [lindex $walk end]] {
+        set length [distance [lindex $ordered end] $end]
+        if {$length < $best} {
+          set best $length
+          set next $gate
+        }
+      }
+    }
+  }
+  puts "Scan order: [dict size $domains] clock-gate domains"
   return $ordered
 }
 
@@ -134,18 +185,25 @@ proc remove_unloaded_tie {net} {
 
 # Stitch each domain into its chains
 set report [open $build_dir/scan_chains.txt w]
-puts $report "chain domain length inverting first last"
+puts $report "chain domain length inverting gate_links first last"
 dict for {root range} $scan_domains {
   lassign $range first_chain last_chain
   set chains [expr {$last_chain - $first_chain + 1}]
-  set flops [band_order [dict get $domains $root] $scan_band_height]
+  set flops [domain_order [dict get $domains $root] $scan_band_height]
   set total [llength $flops]
   for {set c 0} {$c < $chains} {incr c} {
     set chain [expr {$first_chain + $c}]
     set start [expr {$c * $total / $chains}]
     set end [expr {($c + 1) * $total / $chains - 1}]
     set previous [port_net "scan_in\[$chain\]"]
+    set gate_links 0
+    set previous_gate ""
     foreach flop [lrange $flops $start $end] {
+      set gate [clock_source [$flop findITerm CLK] 1]
+      if {$previous_gate ne "" && $gate ne $previous_gate} {
+        incr gate_links
+      }
+      set previous_gate $gate
       set scan_input [$flop findITerm SI]
       $scan_input disconnect
       $scan_input connect $previous
@@ -155,9 +213,9 @@ dict for {root range} $scan_domains {
     set length [expr {$end - $start + 1}]
 
     # Each SDFH stores SI and drives its inverse, so a chain of odd length inverts.
-    puts $report [format "%d %s %d %s %s %s" $chain $root $length [expr {$length % 2 ? "yes" : "no"}] \
-      [[lindex $flops $start] getName] [[lindex $flops $end] getName]]
-    puts "Chain $chain on $root: $length flip-flops"
+    puts $report [format "%d %s %d %s %d %s %s" $chain $root $length [expr {$length % 2 ? "yes" : "no"}] \
+      $gate_links [[lindex $flops $start] getName] [[lindex $flops $end] getName]]
+    puts "Chain $chain on $root: $length flip-flops, $gate_links links between clock-gate domains"
   }
 }
 close $report

@@ -114,3 +114,81 @@ proc speed_step {spef} {
   }
   return $original
 }
+
+# Worst setup slack over a cell's signal pins, in ps
+proc cell_setup_slack {inst} {
+  set worst inf
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] || [$pin isOutputSignal]} {
+      set slack [get_property [sta::find_pin [$inst getName]/[[$pin getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Move the cells of hold paths under the margin one flavour slower where their setup slack is at
+# least the guard, which also keeps footprints and wires, and take back those whose setup slack
+# then falls under the final margin. Slacks are read for a whole batch before any swap, since
+# each query after a swap updates the timing again. Returns the moved cells with their former
+# masters.
+proc hold_step {spef margin guard rounds} {
+  global paths_per_round final_margin
+  set clock_cells [clock_network]
+  set original {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count $paths_per_round \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+        if {$inst ne "NULL"} {
+          dict set cells [$inst getName] $inst
+        }
+      }
+    }
+    set moves {}
+    foreach inst [dict values $cells] {
+      if {[$inst isBlock] || [[$inst getMaster] isSequential] || [dict exists $clock_cells [$inst getName]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {_ASAP7_75t_(SL|L)$} $master -> flavor]} {
+        continue
+      }
+      set target [regsub {_(SL|L)$} $master [expr {$flavor eq "SL" ? "_L" : "_R"}]]
+      if {[get_lib_cells -quiet */$target] ne "" && [cell_setup_slack $inst] >= $guard} {
+        dict set moves [$inst getName] [list $master $target]
+      }
+    }
+    if {![dict size $moves]} {
+      break
+    }
+    dict for {name move} $moves {
+      replace_cell [sta::find_instance $name] [lindex $move 1]
+    }
+    read_spef_corners $spef
+    set back [dict filter $moves script {name move} {
+      expr {[cell_setup_slack [[ord::get_db_block] findInst $name]] < $final_margin}
+    }]
+    dict for {name move} $back {
+      replace_cell [sta::find_instance $name] [lindex $move 0]
+    }
+    dict for {name move} $moves {
+      if {![dict exists $back $name] && ![dict exists $original $name]} {
+        dict set original $name [lindex $move 0]
+      }
+    }
+    if {[dict size $back]} {
+      read_spef_corners $spef
+    }
+    puts "Hold round $round: [dict size $moves] cells one flavour slower, [dict size $back] taken back"
+    report_corners
+    if {[dict size $back] == [dict size $moves]} {
+      break
+    }
+  }
+  return $original
+}

@@ -9,11 +9,12 @@ database=$root/build/dfu/final.odb
 design=$root/design.json
 endpoints=$root/build/dfu/6_speed_worst.tsv
 timing=$root/build/signoff-full/timing/func
+spef=$root/build/signoff-full/parasitics/SS.spef
 work=$root/build/ownchecks/faults
 
 usage() {
   echo "usage: scripts/own_check_faults.sh [--netlist FILE] [--database FILE] [--design FILE]"
-  echo "         [--endpoints FILE] [--timing DIR]"
+  echo "         [--endpoints FILE] [--timing DIR] [--spef FILE]"
   echo "  runs each own check on a bad input and passes only if each fails as it should"
 }
 
@@ -24,6 +25,7 @@ while [ $# -gt 0 ]; do
     --design) design=$2; shift ;;
     --endpoints) endpoints=$2; shift ;;
     --timing) timing=$2; shift ;;
+    --spef) spef=$2; shift ;;
     -h|--help) usage; exit 0 ;;
     *) usage; echo "own_check_faults: unknown argument $1"; echo "own_check_faults: FAIL"; exit 2 ;;
   esac
@@ -65,11 +67,21 @@ expect_failure "M7 reservation, wire on a reserved track" m7_reservation \
   --report "$work/m7_reservation.rpt" "$database"
 expect_failure "slack comparison, one slack shifted by 3 ps" compare_slack \
   python3 "$root/scripts/compare_slack.py" --fault "$endpoints" "$timing"
+expect_failure "hold buffers, bound one below the count" hold_buffers \
+  env PROJECT_ROOT="$root" BUILD_DIR="${BUILD_DIR:-$root/build/dfu}" \
+  PLATFORM_DIR="${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}" CHECK_DATABASE="$database" \
+  HOLD_BUFFER_FAULT=1 HOLD_BUFFER_REPORT="$work/hold_buffers.rpt" \
+  openroad -no_init -no_splash -exit "$root/scripts/count_hold_buffers.tcl"
+expect_failure "clock crossings, clk 60 ps late at its pin" crossings \
+  env PROJECT_ROOT="$root" BUILD_DIR="$work/crossings" \
+  PLATFORM_DIR="${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}" CHECK_DATABASE="$database" CHECK_SPEF="$spef" \
+  CROSSING_FAULT=1 CROSSING_WORK="$work/crossings" CROSSING_REPORT="$work/crossings.rpt" \
+  "$root/scripts/check_crossings.sh"
 
 if [ $missed -ne 0 ]; then
-  echo "own_check_faults: $missed of 5 checks did not fail on their bad input"
+  echo "own_check_faults: $missed of 7 checks did not fail on their bad input"
   echo "own_check_faults: FAIL"
   exit 1
 fi
-echo "own_check_faults: all 5 checks failed on their bad input"
+echo "own_check_faults: all 7 checks failed on their bad input"
 echo "own_check_faults: PASS"

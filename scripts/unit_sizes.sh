@@ -38,7 +38,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set origin fill
   } elseif {[string match TIE* $master]} {
     set origin tie
-  } elseif {[regexp {^(clkbuf_|clkload|clkdly_|clkbal_|clkmacro_|delaybuf_)} $name]} {
+  } elseif {[regexp {^(clkbuf_|clkload|clkdly_|clkbal_|clkmacro_|clkroot_|delaybuf_)} $name]} {
     set origin clock_tree
   } elseif {[regexp {^hold[0-9]+$} $leaf]} {
     set origin hold_buffer

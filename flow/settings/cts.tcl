@@ -12,14 +12,14 @@ set macro_clock_buffer BUFx12_ASAP7_75t_R
 
 # Leaf delay: register leaves earlier than the latest by more than the sum of both get delay
 # cells up to the first figure below the latest
-set leaf_delay_below_latest 35
-set leaf_delay_tolerance 30
+set leaf_delay_below_latest 20
+set leaf_delay_tolerance 20
 set leaf_delay_buffer BUFx4_ASAP7_75t_R
 set leaf_delay_rounds 4
 
-# Delay cell between the two clocks' roots
+# Delay cells after one clock's root buffer, at most this many on either clock
 set balance_buffer BUFx2_ASAP7_75t_R
-set balance_tolerance 10
+set balance_range 20
 
 # Timing repair
 set setup_margin 0

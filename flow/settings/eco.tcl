@@ -8,6 +8,7 @@ set eco_hold_margin 10
 # the slew limit at sign-off after a repair that saw the flow's extraction clean.
 set eco_slew_margin 15
 
-# Cells within this distance of a changed cell, in its row, lose the wires of their signal nets
-# before the incremental route, in um
-set eco_neighbour_halo 0.6
+# Flavour swaps alone close the routed design when they leave setup at the final margin and hold
+# at this margin, moving hold-path cells one flavour slower only with this much setup slack
+set eco_swap_hold_margin 2
+set eco_swap_setup_guard 20

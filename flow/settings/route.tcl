@@ -7,8 +7,9 @@ set layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 # Share of nets routed first by criticality
 set critical_nets_percentage 10
 
-# Timing repair at global route
+# Timing repair at global route, slew and capacitance margins in percent of the limit
 set setup_margin 0
+set slew_margin 15
 set hold_margin 10
 set max_utilization 80
 

@@ -12,8 +12,8 @@ set macro_clock_buffer BUFx12_ASAP7_75t_R
 
 # Leaf delay: register leaves earlier than the latest by more than the sum of both get delay
 # cells up to the first figure below the latest
-set leaf_delay_below_latest 20
-set leaf_delay_tolerance 20
+set leaf_delay_below_latest 35
+set leaf_delay_tolerance 30
 set leaf_delay_buffer BUFx4_ASAP7_75t_R
 set leaf_delay_rounds 4
 

@@ -10,6 +10,8 @@ The picture is drawn by `flow/draw_layout.py` from the database named under it i
 
 The design is **signed off** at commit 8f219f6: `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` in a clean clone, from an empty build folder and without a pause, rebuilt every stage to a routed, filled GDS and ended `SIGNOFF PASS dfu: 29 passed` (signoff 1.6d), with every own check passing and `signoff/pending` empty (run 08, record in `runs/`). Before the Vt recovery, sign-off's timing and electrical checks on the eco stage's database passed (corners, parasitics, slack, electrical and clocks: setup SS +8.9 ps, hold FF +8.4 ps, no slew, capacitance or fanout violation), and the flow's slack equalled sign-off's on the 20 worst setup endpoints at SS and hold endpoints at FF within 0.1 ps on that database and 0.0 ps on the final one. The `[frozen]` check found the Vt recovery and speed stages resized 30,025 cells and added, removed or moved none, with no net rerouted. The RTL is frozen (see the specification, section Floorplan). The picture is of run 08's final database.
 
+Release 1.1 is in progress and not signed off. Commit 9837e91 and later change the constraints (inter-clock uncertainty for a 20 ps offset between the clock pins), the clock tree (a root buffer at each clock pin, macro clock taps near the mean register arrival, the `aclk` balance chosen from the crossing slacks at SS and FF), the scan order (chains within clock-gate domains) and the eco stage (flavour swaps first, no incremental route attempts), and add the hold-buffer and crossing checks. No `make signoff` has run on them yet. Run 09 built them stage by stage in a build folder that held run 08's databases; its clock tree stage had 1,308 hold buffers against run 08's 3,836 at the same stage (record in `runs/09_release_1_1_trial.rst`).
+
 ## Release 1.0
 
 Version 1.0 hands the block over with the figures of run 08 (commit 8f219f6): the Vt-recovered, routed and filled database signed off at `dfu`, and `make views` for the GDS, abstract LEF, Liberty and SPEF at SS and FF, the final netlist, the SDC of each mode and the Vt-count report, described in `doc/integration.rst`. No input of a flow stage and no sign-off configuration has changed since commit 8f219f6, so `make signoff` at the release commit finds every stage up to date by content and repeats the checks; `runs/signoff.csv` holds run 08's record, which a run with `--release` is compared with, and the own Vt count now sets taps, fill and macros apart. `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --release"` in a clean clone of the release commit ac4a137, with a copy of run 08's build folder, found every stage up to date and ended `SIGNOFF PASS dfu: 30 passed` with the record check comparing 33 figures with `runs/signoff.csv`, and every own check passing (record in `runs/08_one_commit.rst`). Closed: function, equivalence, timing in both modes at SS, TT and FF on the closed and on the final database, electrical rules, DRC, LVS, IR drop, power, Vt mix, the outline goal and the own checks. Open: the items below.
@@ -47,9 +49,9 @@ The test command is `make ci`. It runs the reference model's self-test, the MUL_
 
 Flow targets, in order: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `stitch`, `place`, `cts`, `route`, `eco`, `leakage`, `speed`, `fill`, `final` (GDS) and `views`. Each stage saves its database under `build/dfu/` and is redone only when the content of its inputs changes. `build/` may be a link to a cache folder. `THREADS` sets the thread count (default 8); results repeat exactly only at a fixed count.
 
-Every stage on the routed database opens it the way sign-off does, with the extracted parasitics of each corner read before the SDC, whose port budgets count from the clock arrivals at the time it is read. The `eco` stage repairs timing and slew on the route stage's extraction, legalizes the new cells around locked ones and routes the changed nets again (`flow/eco.tcl`, `flow/eco_route.sh`). It first tries to keep every other wire; where the router stops on a kept net's pin without an access point (DRT-1231) it unroutes that net and tries once more, and then routes every net again from the kept guides. `flow/eco_close.tcl` then moves the cells of setup paths under 5 ps and the drivers of pins over the slew limit to SLVT, so `6_eco.odb` is the closed database. The `leakage` stage only swaps flavours and keeps closure, and the `speed` stage repeats the SLVT step for anything that the recovery left.
+Every stage on the routed database opens it the way sign-off does, with the extracted parasitics of each corner read before the SDC, whose port budgets count from the clock arrivals at the time it is read. The `eco` stage closes the routed design on the route stage's extraction (`flow/eco.tcl`). It first tries flavour swaps alone, which keep every footprint and wire: cells of setup paths under 5 ps and drivers of pins over the slew limit go to SLVT, and cells of hold paths under 2 ps go one flavour slower where their setup slack is at least 20 ps. If that leaves setup at 5 ps, hold met and no slew or capacitance violation, `6_eco.odb` is written at once and nothing is routed again. Otherwise the swaps are taken back, timing and slew are repaired with buffers and resizing, the new and resized cells are legalized around the locked others, and every net is routed again from the kept guides (`flow/eco_route.sh`). An incremental route that kept the other wires stopped on pins of kept nets without an access point (DRT-1231) in both attempts of run 08, so it is no longer tried. `flow/eco_close.tcl` then moves the cells of setup paths under 5 ps and the drivers of pins over the slew limit to SLVT. The `leakage` stage only swaps flavours and keeps closure, and the `speed` stage repeats the SLVT step for anything that the recovery left.
 
-`make signoff` rebuilds every stage that is out of date, from a clean checkout all the way to GDS. It then runs sign-off's timing and electrical checks on the closed database of the eco stage (`-D database=6_eco.odb --only corners,parasitics,slack,electrical,clocks`, into `build/signoff-eco`), the full `signoff run signoff/dfu.toml` on the final database (its `[frozen]` check compares it with `6_eco.odb`), and the project's own checks: the comparison of the flow's 20 worst setup endpoints at SS and hold endpoints at FF with sign-off's slack (`scripts/compare_slack.py`, 2 ps), on both databases; the floorplan check on the placed database (utilization, aspect ratio, halos, pin edges, macro orientation, scan flops, routing layers, M7 reservation); the scan shift simulation through all 16 chains and the four-state reset simulation of the final netlist; the Vt count; the check that no shape of the block lies on a reserved M7 track; and `scripts/own_check_faults.sh`, which feeds each own check a bad input that it must fail. It took 5 h 21 min to reach sign-off at 12 threads in run 08 (route 1.7 h, eco 2.1 h of which 49 minutes were the failed incremental attempts), and about 20 minutes more for the checks, so it runs outside CI. `SIGNOFF_ARGS` passes options to the sign-off command, such as `-j 12 --record` or `--release`.
+`make signoff` rebuilds every stage that is out of date, from a clean checkout all the way to GDS. It then runs sign-off's timing and electrical checks on the closed database of the eco stage (`-D database=6_eco.odb --only corners,parasitics,slack,electrical,clocks`, into `build/signoff-eco`), the full `signoff run signoff/dfu.toml` on the final database (its `[frozen]` check compares it with `6_eco.odb`), and the project's own checks: the comparison of the flow's 20 worst setup endpoints at SS and hold endpoints at FF with sign-off's slack (`scripts/compare_slack.py`, 2 ps), on both databases; the floorplan check on the placed database (utilization, aspect ratio, halos, pin edges, macro orientation, scan flops, routing layers, M7 reservation); the scan shift simulation through all 16 chains and the four-state reset simulation of the final netlist; the Vt count; the check that no shape of the block lies on a reserved M7 track; the hold-buffer count by class (`scripts/count_hold_buffers.tcl`, which fails above the bound in `flow/settings/hold_buffers.tcl`); the crossing check (`scripts/check_crossings.sh`), which times every path between `clk` and `aclk` at SS and FF on the eco and the final database, once with the SDC's drivers and once for each pair of ends of the clock pins' transition band with ideal edges; and `scripts/own_check_faults.sh`, which feeds each own check a bad input that it must fail. It took 5 h 21 min to reach sign-off at 12 threads in run 08 (route 1.7 h, eco 2.1 h of which 49 minutes were the failed incremental attempts), and about 20 minutes more for the checks, so it runs outside CI. `SIGNOFF_ARGS` passes options to the sign-off command, such as `-j 12 --record` or `--release`.
 
 `make views` writes the hand-off views into `build/dfu/views`: GDS, netlist, abstract LEF with the reserved M7 tracks open, Liberty and SPEF for SS and FF (one corner a session, without driving cells), the SDC of each mode written as plain commands and read back on its own, the clock insertion delays, and the Vt-count report. `doc/integration.rst` describes them for the chip team.
 
@@ -65,12 +67,13 @@ Every stage on the routed database opens it the way sign-off does, with the extr
 
 ## Open items
 
-`signoff/pending` is empty. What is left:
+The list of open items is `tb/pending`, which sign-off reads with the testbench; it is empty. What is left:
 
-- Margins are thin: setup +5.0 ps at SS and hold +8.7 ps at FF. The IR drop of 1.99% leaves 0.07 mV and rests on the macro's typical-only view, counted at its Liberty power plus 1.5 mW a macro, so it is an upper bound for the specification's 1.5 mW.
-- The incremental ECO route is not landed. With the other wires kept, the router stops on pins of kept nets that it rips up (DRT-1231, three pins in two attempts in run 08), so the eco stage falls back to routing every net again from the kept guides, which costs about 30 ps of the repair's estimate and the 49 minutes of the failed attempts. The SLVT step of `flow/eco_close.tcl` makes the margin up, and it also moved one slew violator's driver to SLVT, where a buffer would be the fix at the cause.
-- Clock skew is 73.3 ps at SS, 92% of it between clock-gate domains, and 71% of the hold buffers sit on scan links between domains (run 08 record). Leaf delays decided on routed arrivals and chains ordered within clock-gate domains are the next steps; neither was tried.
-- With ideal edges at both clock pins and no driving cells, the clk-to-aclk register paths miss hold (SS -38.5 ps, FF -9.5 ps in the views of run 07's database), since the block was closed with the SDC's drivers on the clock pins. The integration notes give the window that the top must keep.
+- Release 1.1 has not been built in one `make signoff` from an empty build folder, so none of its figures below the clock tree are signed off. Its aims are at most 2,000 hold buffers and 60 ps of clock skew at SS on the final database, with the crossings meeting setup and hold with ideal edges at both clock pins.
+- Clock skew: narrowing the leaf-delay window from 35 + 30 ps to 20 + 20 ps (run 09) took 711 delay cells, did not narrow the arrivals (450.8 to 512.5 ps at SS) and cost setup, since one `BUFx4` step of 40 to 58 ps at SS overshoots a 40 ps window. The window is back at 35 + 30 ps. A finer delay step is the next attempt.
+- Hold buffers that remain at the clock tree stage of run 09: 513 on input ports (234 on `ld_data`, whose gate domain is clocked after the mean register that the port budgets count from), 207 on macro data inputs, 358 on data paths between gate domains and 73 on the crossings.
+- Margins of release 1.0 are thin: setup +5.0 ps at SS and hold +8.7 ps at FF. The IR drop of 1.99% leaves 0.07 mV and rests on the macro's typical-only view, counted at its Liberty power plus 1.5 mW a macro, so it is an upper bound for the specification's 1.5 mW.
+- The eco stage's swaps alone left 38 pins over the slew limit on run 08's routed database, so there it would still route every net again. The route stage now repairs slew at global route with a 15% margin; whether that lets the swaps close the design is not known yet.
 - In the flow's shift-mode sessions the kit's stock clock-gate Liberty passes only the falling clock edge with scan_en at 1, so `dfu_shift.sdc` takes its port references from ungated registers, unlike sign-off.
 - Size: 97,111 placed cells against the earlier estimate of 48,000; the specification's section Size gives the plan by unit at MUL_DIGITS = 2.
 - The unit regions of the floorplan are not fenced, and the placer spreads the multiplier/divider into the spine (see the picture).

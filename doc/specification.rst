@@ -122,7 +122,7 @@ The top must deliver the rising edges of the two clocks at their pins within 20 
 Each clock pin drives one ``BUFx12`` root buffer placed at the pin, so the two pins present the same load and an outside driver or an ideal edge delays both trees alike. Below the root buffers the trees are built by the layout flow:
 
 - Sinks are clustered and buffered by the tree builder. The six macros are taken off the tree while it is built and then hung on a buffer of their own, tapped from the level of the ``clk`` tree whose arrival lies nearest the mean register arrival.
-- Register leaves of ``clk`` that arrive more than 65 ps before the latest get delay buffers up to 35 ps before it, which bounds the skew between clock-gate domains. One delay buffer adds 40 to 58 ps at SS, so a narrower window makes leaves overshoot the latest.
+- Register leaves of ``clk`` that arrive more than 35 ps before the latest get delay cells up to 20 ps before it, which bounds the skew between clock-gate domains. A leaf buffer whose registers are all early is delayed at its input by ``BUFx2`` cells of 20 to 25 ps each at SS. Other early registers get a ``BUFx4`` of about 55 ps beside them, only where that keeps them below the latest arrival. The macro taps are set before the leaf delays, since they load the upper levels of the tree.
 - ``aclk`` is delayed against ``clk`` (or ``clk`` against ``aclk``) by delay cells after its root buffer. Their number is the one that leaves the largest worst slack over the register paths between the two clocks, setup and hold, both directions, at the slow and the fast corner together, since one count has to suit both corners.
 
 In scan shift (mode ``shift``) both clocks run at 10 ns and ``scan_en`` is held at 1. The 16 chains never mix the two clock domains: chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``aclk`` flip-flops.

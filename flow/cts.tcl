@@ -82,9 +82,8 @@ proc nearest_leaf {x y port} {
   return [list $best $best_distance]
 }
 
-set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-foreach macro [find_macros] {
-  set pins [lmap name $macro_clock_pins {$macro findITerm $name}]
+# Mean location of some pins, in database units
+proc centroid {pins} {
   set x 0
   set y 0
   foreach pin $pins {
@@ -92,6 +91,13 @@ foreach macro [find_macros] {
     set x [expr {$x + $pin_x / [llength $pins]}]
     set y [expr {$y + $pin_y / [llength $pins]}]
   }
+  return [list $x $y]
+}
+
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+foreach macro [find_macros] {
+  set pins [lmap name $macro_clock_pins {$macro findITerm $name}]
+  lassign [centroid $pins] x y
   lassign [nearest_leaf $x $y [dict get $macro_clocks [$macro getName]]] leaf distance
   set name [string map {/ _} [$macro getName]]
   set buffer [odb::dbInst_create $block $buffer_master clkmacro_$name]
@@ -123,86 +129,6 @@ foreach port {clk s_axi_aclk} {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Delay the early register leaves of clk. The tree builder balances the subtrees under the 82
-# clock gates only coarsely, which spread the register arrivals over 156 ps; each early leaf's
-# registers get their own chain of delay buffers until they lie near the late end.
-proc register_arrivals {clock corner} {
-  set found {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    set arrival [expr {[dict get $corners $corner] * 1e12}]
-    dict set found [sta::get_full_name $pin] [list [sta::sta_to_db_pin $pin] $arrival]
-  }
-  return $found
-}
-
-proc delay_early_leaves {target tolerance buffer_cell rounds} {
-  set block [ord::get_db_block]
-  set inserted 0
-  set steps {}
-  set before {}
-  for {set round 0} {$round < $rounds} {incr round} {
-    set arrivals [register_arrivals clk slow]
-
-    # Delay of one buffer, as measured on each pin delayed in the last round
-    foreach {name count} $before {
-      set step [expr {([lindex [dict get $arrivals $name] 1] - [dict get $before_arrival $name]) / $count}]
-      dict set steps $name $step
-    }
-
-    # Early pins by leaf net
-    set groups {}
-    dict for {name entry} $arrivals {
-      lassign $entry pin arrival
-      if {$arrival < $target - $tolerance} {
-        dict lappend groups [[$pin getNet] getName] [list $pin $arrival $name]
-      }
-    }
-    set before {}
-    set before_arrival {}
-    set added 0
-    dict for {net members} $groups {
-      set pins [lmap member $members {lindex $member 0}]
-      set load_pins [lmap member $members {lindex $member 2}]
-      set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-      set step 0.0
-      foreach name $load_pins {
-        if {[dict exists $steps $name]} { set step [expr {max($step, [dict get $steps $name])}] }
-      }
-      set count [expr {$step > 1.0 ? max(1, int(($target - $mean) / $step)) : 1}]
-      set x 0
-      set y 0
-      foreach pin $pins {
-        lassign [$pin getAvgXY] found px py
-        set x [expr {$x + $px / [llength $pins]}]
-        set y [expr {$y + $py / [llength $pins]}]
-      }
-      set location [list [microns $x] [microns $y]]
-      for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $load_pins -location $location \
-          -buffer_name clkdly_$inserted -net_name clkdly_${inserted}_net
-        set net [[[lindex $pins 0] getNet] getName]
-        incr inserted
-        incr added
-      }
-      foreach member $members {
-        lappend before [lindex $member 2] $count
-        dict set before_arrival [lindex $member 2] [lindex $member 1]
-      }
-    }
-    estimate_parasitics -placement
-    set after [lsort -real [lmap entry [dict values [register_arrivals clk slow]] {lindex $entry 1}]]
-    puts [format "Leaf delay round %d: %d buffers, clk arrival min %.1f, max %.1f ps" $round $added \
-      [lindex $after 0] [lindex $after end]]
-    if {!$added} break
-  }
-  return $inserted
-}
-
-set latest [tcl::mathfunc::max {*}[lmap entry [dict values [register_arrivals clk slow]] {lindex $entry 1}]]
-set delay_cells [delay_early_leaves [expr {$latest - $leaf_delay_below_latest}] $leaf_delay_tolerance \
-  $leaf_delay_buffer $leaf_delay_rounds]
-puts "Inserted $delay_cells leaf delay cells"
 
 # Move each macro's clock buffer up the tree until the macro is clocked near the mean register.
 # Hung above the nearest register leaf, the macros were clocked 45 to 65 ps after the mean, which
@@ -254,6 +180,107 @@ foreach macro [find_macros] {
   }]] / [llength $macro_clock_pins] - $register_mean}]
   puts [format "Macro %s clocked %.1f ps after the register mean" [$macro getName] $offset]
 }
+
+# Delay the early register leaves of clk. The tree builder balances the subtrees under the 82
+# clock gates only coarsely, which spread the register arrivals over 156 ps; each early leaf's
+# registers get their own chain of delay buffers until they lie near the late end.
+proc register_arrivals {clock corner} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set arrival [expr {[dict get $corners $corner] * 1e12}]
+    dict set found [sta::get_full_name $pin] [list [sta::sta_to_db_pin $pin] $arrival]
+  }
+  return $found
+}
+
+# A leaf buffer whose registers are all early is delayed at its input, where a small cell adds
+# 20 to 25 ps, fine enough for a narrow window. Registers on a leaf net that also serves others, or
+# hung from a clock gate, get a larger cell beside them. No leaf is delayed past the latest
+# arrival, and the first guess of each step is high, since the next round measures it.
+proc delay_early_leaves {latest target tolerance rounds} {
+  global leaf_delay_buffer leaf_delay_step leaf_input_buffer leaf_input_step
+  set block [ord::get_db_block]
+  set inserted 0
+  set steps {}
+  set before {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [register_arrivals clk slow]
+
+    # Delay of one cell, as measured on each pin delayed in the last round
+    foreach {name count} $before {
+      set step [expr {([lindex [dict get $arrivals $name] 1] - [dict get $before_arrival $name]) / $count}]
+      dict set steps $name $step
+    }
+
+    # Early pins by leaf net
+    set groups {}
+    dict for {name entry} $arrivals {
+      lassign $entry pin arrival
+      if {$arrival < $target - $tolerance} {
+        dict lappend groups [[$pin getNet] getName] [list $pin $arrival $name]
+      }
+    }
+    set before {}
+    set before_arrival {}
+    set added 0
+    dict for {net_name members} $groups {
+      set net [$block findNet $net_name]
+      set pins [lmap member $members {lindex $member 0}]
+      set load_pins [lmap member $members {lindex $member 2}]
+      set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+      set last [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+      set driver [[$net getFirstOutput] getInst]
+      set loads [llength [lmap pin [$net getITerms] {if {![$pin isInputSignal]} continue; set pin}]]
+      set at_input [expr {[regexp {^BUF} [[$driver getMaster] getName]] && $loads == [llength $pins]}]
+      set step [expr {$at_input ? $leaf_input_step : $leaf_delay_step}]
+      foreach name $load_pins {
+        if {[dict exists $steps $name]} { set step [dict get $steps $name] }
+      }
+      set step [expr {max($step, 1.0)}]
+      set count [expr {min(max(1, round(($target - $mean) / $step)), int(($latest - $last) / $step))}]
+      if {$count < 1} {
+        continue
+      }
+      if {$at_input} {
+        set input [input_pin $driver]
+        lassign [$input getAvgXY] found x y
+        set location [list [microns $x] [microns $y]]
+        set pin_name "[$driver getName]/[[$input getMTerm] getName]"
+        for {set i 0} {$i < $count} {incr i} {
+          insert_buffer -buffer_cell $leaf_input_buffer -net [[$input getNet] getName] -load_pins [list $pin_name] \
+            -location $location -buffer_name clkdly_$inserted -net_name clkdly_${inserted}_net
+          incr inserted
+          incr added
+        }
+      } else {
+        lassign [centroid $pins] x y
+        set location [list [microns $x] [microns $y]]
+        for {set i 0} {$i < $count} {incr i} {
+          insert_buffer -buffer_cell $leaf_delay_buffer -net $net_name -load_pins $load_pins -location $location \
+            -buffer_name clkdly_$inserted -net_name clkdly_${inserted}_net
+          set net_name [[[lindex $pins 0] getNet] getName]
+          incr inserted
+          incr added
+        }
+      }
+      foreach member $members {
+        lappend before [lindex $member 2] $count
+        dict set before_arrival [lindex $member 2] [lindex $member 1]
+      }
+    }
+    estimate_parasitics -placement
+    set after [lsort -real [lmap entry [dict values [register_arrivals clk slow]] {lindex $entry 1}]]
+    puts [format "Leaf delay round %d: %d cells, clk arrival min %.1f, max %.1f ps" $round $added \
+      [lindex $after 0] [lindex $after end]]
+    if {!$added} break
+  }
+  return $inserted
+}
+
+set latest [tcl::mathfunc::max {*}[lmap entry [dict values [register_arrivals clk slow]] {lindex $entry 1}]]
+set delay_cells [delay_early_leaves $latest [expr {$latest - $leaf_delay_below_latest}] $leaf_delay_tolerance \
+  $leaf_delay_rounds]
+puts "Inserted $delay_cells leaf delay cells"
 
 # Worst slack of the register paths between the two clocks, in each direction, check and corner.
 # Port paths are left out, since their budgets follow the tree only once the SDC is read again.

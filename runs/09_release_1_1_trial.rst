@@ -67,7 +67,7 @@ The chains are now ordered clock-gate domain by domain: 81 links between gate do
 Leaf delays
 -----------
 
-The leaf-delay window was narrowed from 35 + 30 ps to 20 + 20 ps for the skew aim. It took 711 delay cells against 246 and did not narrow the window: the register arrivals at SS after the tree ran from 450.8 to 512.5 ps (run 08: 460.0 to 524.9 ps). A leaf just below the threshold gets one ``BUFx4`` of 40 to 58 ps at SS, more than the 40 ps window, so it lands above the former latest leaf (``u_regfile/tag_a_q`` at 537 ps with derate, through ``clkdly_501``), while leaves of 2,747 registers stayed below the threshold after the four rounds. Setup before repair fell to TNS -48.7 ns (run 08: -18.6 ns), and the repair took 61 minutes in place of 35. After repair: SS -4.2 ps, TNS -17.9 ps; hold SS -2.7 ps, FF +3.2 ps; worst register clock-pin slew 82.1 ps at SS. A delay cell smaller than one step, or a target that the overshoot cannot pass, is the next change; the 20 + 20 ps window is not kept for the release.
+The leaf-delay window was narrowed from 35 + 30 ps to 20 + 20 ps for the skew aim. It took 711 delay cells against 246 and did not narrow the window: the register arrivals at SS after the tree ran from 450.8 to 512.5 ps (run 08: 460.0 to 524.9 ps). A leaf just below the threshold gets one ``BUFx4`` of 40 to 58 ps at SS, more than the 40 ps window, so it lands above the former latest leaf (``u_regfile/tag_a_q`` at 537 ps with derate, through ``clkdly_501``), while leaves of 2,747 registers stayed below the threshold after the four rounds. Setup before repair fell to TNS -48.7 ns (run 08: -18.6 ns), and the repair took 61 minutes in place of 35. After repair: SS -4.2 ps, TNS -17.9 ps; hold SS -2.7 ps, FF +3.2 ps; worst register clock-pin slew 82.1 ps at SS. A second clock tree trial (a copy of the flow at commit 75e4fbd with the changes below, run outside the build folder) delayed a leaf buffer whose registers are all early at its input, with a ``BUFx2`` of 20 to 25 ps, and kept every leaf below the latest arrival. After four rounds (530, 62, 4 and 1 cells) the arrivals ran from 420.4 to 490.8 ps. Leaves that hang beside other registers or from a clock gate keep the ``BUFx4`` step of about 55 ps, and the rounding down of each count left them 50 ps below the target. The macro taps, which came after the leaf delays, then loaded the upper levels of the ungated tree and moved the latest arrival to 525.4 ps, so the tree left the stage with 440.6 to 525.4 ps and setup TNS -34.3 ns before repair. Commit after 75e4fbd moves the macro taps ahead of the leaf delays and rounds the count to the nearest step as long as the leaf stays below the latest arrival. That version has not run.
 
 ECO by swaps, tried on run 08's routed database
 -----------------------------------------------

@@ -12,10 +12,16 @@ set macro_clock_buffer BUFx12_ASAP7_75t_R
 
 # Leaf delay: register leaves earlier than the latest by more than the sum of both get delay
 # cells up to the first figure below the latest
-set leaf_delay_below_latest 35
-set leaf_delay_tolerance 30
-set leaf_delay_buffer BUFx4_ASAP7_75t_R
+set leaf_delay_below_latest 20
+set leaf_delay_tolerance 15
 set leaf_delay_rounds 4
+
+# Leaf delay cells: beside the registers, or at a leaf buffer's input, with the delay each is
+# taken to add at SS until measured. The first guess should not be low, or leaves overshoot.
+set leaf_delay_buffer BUFx4_ASAP7_75t_R
+set leaf_delay_step 50
+set leaf_input_buffer BUFx2_ASAP7_75t_R
+set leaf_input_step 25
 
 # Delay cells after one clock's root buffer, at most this many on either clock
 set balance_buffer BUFx2_ASAP7_75t_R

@@ -70,7 +70,7 @@ Every stage on the routed database opens it the way sign-off does, with the extr
 The list of open items is `tb/pending`, which sign-off reads with the testbench; it is empty. What is left:
 
 - Release 1.1 has not been built in one `make signoff` from an empty build folder, so none of its figures below the clock tree are signed off. Its aims are at most 2,000 hold buffers and 60 ps of clock skew at SS on the final database, with the crossings meeting setup and hold with ideal edges at both clock pins.
-- Clock skew: narrowing the leaf-delay window from 35 + 30 ps to 20 + 20 ps (run 09) took 711 delay cells, did not narrow the arrivals (450.8 to 512.5 ps at SS) and cost setup, since one `BUFx4` step of 40 to 58 ps at SS overshoots a 40 ps window. The window is back at 35 + 30 ps. A finer delay step is the next attempt.
+- Clock skew: narrowing the leaf-delay window from 35 + 30 ps to 20 + 20 ps (run 09) took 711 delay cells, did not narrow the arrivals (450.8 to 512.5 ps at SS) and cost setup, since one `BUFx4` step of 40 to 58 ps at SS overshoots a 40 ps window. A second trial delayed leaf buffers at their input with a `BUFx2` and kept leaves below the latest (420.4 to 490.8 ps after the leaf delays), but the macro taps that followed moved the latest to 525.4 ps. The flow now sets the macro taps first and rounds each leaf's count to the nearest step; that version has not run, and the clock tree stage must be judged again before a full run.
 - Hold buffers that remain at the clock tree stage of run 09: 513 on input ports (234 on `ld_data`, whose gate domain is clocked after the mean register that the port budgets count from), 207 on macro data inputs, 358 on data paths between gate domains and 73 on the crossings.
 - Margins of release 1.0 are thin: setup +5.0 ps at SS and hold +8.7 ps at FF. The IR drop of 1.99% leaves 0.07 mV and rests on the macro's typical-only view, counted at its Liberty power plus 1.5 mW a macro, so it is an upper bound for the specification's 1.5 mW.
 - The eco stage's swaps alone left 38 pins over the slew limit on run 08's routed database, so there it would still route every net again. The route stage now repairs slew at global route with a 15% margin; whether that lets the swaps close the design is not known yet.

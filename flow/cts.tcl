@@ -130,55 +130,72 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Move each macro's clock buffer up the tree until the macro is clocked near the mean register.
-# Hung above the nearest register leaf, the macros were clocked 45 to 65 ps after the mean, which
-# cost about 300 hold buffers on their data inputs.
+# Move each macro's clock buffer up the tree until the macro is clocked a little before the mean
+# register. Hung above the nearest register leaf, the macros were clocked 45 to 65 ps after the
+# mean, which cost about 300 hold buffers on their data inputs, and an early macro clock also
+# leaves the read path more time.
 proc pin_arrival {name} {
   set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
   return [expr {[dict get $found clk slow] * 1e12}]
 }
 
-proc net_arrival {net} {
-  set driver [$net getFirstOutput]
-  return [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+proc macro_offset {macro mean} {
+  global macro_clock_pins
+  set times [lmap name $macro_clock_pins {pin_arrival [$macro getName]/$name}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
 }
 
-# Each level up the tree takes 40 to 50 ps off, so the buffer goes on the net whose arrival, plus
-# the buffer and its wire as measured where it hangs now, lies nearest the mean.
-set register_mean [mean_clock_arrival clk slow]
+# Each level up the tree takes 40 to 50 ps off, but the wire from a higher level to the macro adds
+# back a part that no estimate from the nearest leaf gives, so every macro is timed on each of the
+# levels nearest its leaf, all macros at once, and hung on the level nearest the target.
+set levels {}
 foreach macro [find_macros] {
-  set buffer [$block findInst clkmacro_[string map {/ _} [$macro getName]]]
-  set input [input_pin $buffer]
-  set macro_time [expr {[tcl::mathop::+ {*}[lmap name $macro_clock_pins {
-    pin_arrival [$macro getName]/$name
-  }]] / [llength $macro_clock_pins]}]
-  set buffer_delay [expr {$macro_time - [net_arrival [$input getNet]]}]
-  set best ""
-  set best_offset inf
+  set input [input_pin [$block findInst clkmacro_[string map {/ _} [$macro getName]]]]
   set net [$input getNet]
-  while {![llength [$net getBTerms]]} {
-    set offset [expr {[net_arrival $net] + $buffer_delay - $register_mean}]
-    puts [format "Macro %s on %s: about %.1f ps after the register mean" [$macro getName] [$net getName] $offset]
-    if {abs($offset) < abs($best_offset)} {
-      set best $net
-      set best_offset $offset
-    }
+  set candidates {}
+  while {[llength $candidates] < $macro_tap_levels && ![llength [$net getBTerms]]} {
+    lappend candidates $net
     set driver [[$net getFirstOutput] getInst]
     if {![regexp {^BUF} [[$driver getMaster] getName]] || [string match clkroot_* [$driver getName]]} {
       break
     }
     set net [[input_pin $driver] getNet]
   }
+  dict set levels [$macro getName] $candidates
+}
+set offsets {}
+for {set level 0} {$level < $macro_tap_levels} {incr level} {
+  foreach macro [find_macros] {
+    set candidates [dict get $levels [$macro getName]]
+    set input [input_pin [$block findInst clkmacro_[string map {/ _} [$macro getName]]]]
+    $input disconnect
+    $input connect [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
+  }
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival clk slow]
+  foreach macro [find_macros] {
+    set offset [macro_offset $macro $register_mean]
+    dict set offsets [$macro getName] $level $offset
+    puts [format "Macro %s, level %d above its leaf: clocked %.1f ps after the register mean" [$macro getName] \
+      $level $offset]
+  }
+}
+foreach macro [find_macros] {
+  set best 0
+  dict for {level offset} [dict get $offsets [$macro getName]] {
+    if {abs($offset - $macro_clock_offset) < abs([dict get $offsets [$macro getName] $best] - $macro_clock_offset)} {
+      set best $level
+    }
+  }
+  set candidates [dict get $levels [$macro getName]]
+  set input [input_pin [$block findInst clkmacro_[string map {/ _} [$macro getName]]]]
   $input disconnect
-  $input connect $best
+  $input connect [lindex $candidates [expr {min($best, [llength $candidates] - 1)}]]
 }
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
 foreach macro [find_macros] {
-  set offset [expr {[tcl::mathop::+ {*}[lmap name $macro_clock_pins {
-    pin_arrival [$macro getName]/$name
-  }]] / [llength $macro_clock_pins] - $register_mean}]
-  puts [format "Macro %s clocked %.1f ps after the register mean" [$macro getName] $offset]
+  puts [format "Macro %s clocked %.1f ps after the register mean" [$macro getName] [macro_offset $macro $register_mean]]
 }
 
 # Delay the early register leaves of clk. The tree builder balances the subtrees under the 82

@@ -67,7 +67,63 @@ The chains are now ordered clock-gate domain by domain: 81 links between gate do
 Leaf delays
 -----------
 
-The leaf-delay window was narrowed from 35 + 30 ps to 20 + 20 ps for the skew aim. It took 711 delay cells against 246 and did not narrow the window: the register arrivals at SS after the tree ran from 450.8 to 512.5 ps (run 08: 460.0 to 524.9 ps). A leaf just below the threshold gets one ``BUFx4`` of 40 to 58 ps at SS, more than the 40 ps window, so it lands above the former latest leaf (``u_regfile/tag_a_q`` at 537 ps with derate, through ``clkdly_501``), while leaves of 2,747 registers stayed below the threshold after the four rounds. Setup before repair fell to TNS -48.7 ns (run 08: -18.6 ns), and the repair took 61 minutes in place of 35. After repair: SS -4.2 ps, TNS -17.9 ps; hold SS -2.7 ps, FF +3.2 ps; worst register clock-pin slew 82.1 ps at SS. A second clock tree trial (a copy of the flow at commit 75e4fbd with the changes below, run outside the build folder) delayed a leaf buffer whose registers are all early at its input, with a ``BUFx2`` of 20 to 25 ps, and kept every leaf below the latest arrival. After four rounds (530, 62, 4 and 1 cells) the arrivals ran from 420.4 to 490.8 ps. Leaves that hang beside other registers or from a clock gate keep the ``BUFx4`` step of about 55 ps, and the rounding down of each count left them 50 ps below the target. The macro taps, which came after the leaf delays, then loaded the upper levels of the ungated tree and moved the latest arrival to 525.4 ps, so the tree left the stage with 440.6 to 525.4 ps and setup TNS -34.3 ns before repair. Commit after 75e4fbd moves the macro taps ahead of the leaf delays and rounds the count to the nearest step as long as the leaf stays below the latest arrival. That version has not run.
+The leaf-delay window was narrowed from 35 + 30 ps to 20 + 20 ps for the skew aim. It took 711 delay cells against 246 and did not narrow the window: the register arrivals at SS after the tree ran from 450.8 to 512.5 ps (run 08: 460.0 to 524.9 ps). A leaf just below the threshold gets one ``BUFx4`` of 40 to 58 ps at SS, more than the 40 ps window, so it lands above the former latest leaf (``u_regfile/tag_a_q`` at 537 ps with derate, through ``clkdly_501``), while leaves of 2,747 registers stayed below the threshold after the four rounds. Setup before repair fell to TNS -48.7 ns (run 08: -18.6 ns), and the repair took 61 minutes in place of 35. After repair: SS -4.2 ps, TNS -17.9 ps; hold SS -2.7 ps, FF +3.2 ps; worst register clock-pin slew 82.1 ps at SS. A second clock tree trial (a copy of the flow at commit 75e4fbd with the changes below, run outside the build folder) delayed a leaf buffer whose registers are all early at its input, with a ``BUFx2`` of 20 to 25 ps, and kept every leaf below the latest arrival. After four rounds (530, 62, 4 and 1 cells) the arrivals ran from 420.4 to 490.8 ps. Leaves that hang beside other registers or from a clock gate keep the ``BUFx4`` step of about 55 ps, and the rounding down of each count left them 50 ps below the target. The macro taps, which came after the leaf delays, then loaded the upper levels of the ungated tree and moved the latest arrival to 525.4 ps, so the tree left the stage with 440.6 to 525.4 ps and setup TNS -34.3 ns before repair. Commit 5e4f451 moved the macro taps ahead of the leaf delays and rounded each count to the nearest step as long as the leaf stays below the latest arrival (trial 3). The macro taps were still chosen from an estimate that leaves out the wire from a higher level of the tree to the macro, so a tap predicted at -34.6 ps came out at +18 ps. The next commit times every macro on each of the four levels nearest its leaf, all six at once, and takes the level nearest 20 ps before the mean register arrival (trial 5). Both trials ran on a copy of the flow outside the build folder, from run 09's placed database, at 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage
+     - Run 08
+     - Run 09
+     - Trial 3
+     - Trial 5
+   * - macro clock against the register mean, SS
+     - +8 to +48 ps
+     - -21.5 to +28.5 ps
+     - +11.7 to +26.4 ps
+     - -20.1 to -10.2 ps
+   * - leaf delay cells
+     - 246
+     - 711
+     - 872
+     - 1,001
+   * - register arrivals at SS after the tree
+     - 460.0 to 524.9 ps
+     - 450.8 to 512.5 ps
+     - 440.6 to 493.3 ps
+     - 442.1 to 500.9 ps
+   * - setup at SS before repair, WNS and TNS
+     - -113.3 ps, -18.6 ns
+     - -118.6 ps, -48.7 ns
+     - -104.5 ps, -37.3 ns
+     - -92.3 ps, -30.7 ns
+   * - setup at SS after repair
+     - -4.8 ps, -57.4 ps
+     - -4.2 ps, -17.9 ps
+     - -3.6 ps, -15.8 ps
+     - -5.0 ps, -12.4 ps
+   * - register arrivals at SS after repair
+     - 455.1 to 519.2 ps
+     - 443.7 to 515.4 ps
+     - 436.5 to 492.9 ps
+     - 440.1 to 498.4 ps
+   * - worst register clock-pin slew at SS
+     - 63.0 ps
+     - 82.1 ps
+     - 71.2 ps
+     - 71.2 ps
+   * - hold buffers, counted by class
+     - 3,836
+     - 1,308
+     - 1,192
+     - 1,111
+   * - of them scan link, input port, macro input, crossing, gate domain
+     - 2,515, 565, 315, 2, 439
+     - 157, 513, 207, 73, 358
+     - 163, 537, 60, 73, 359
+     - 202, 526, 7, 74, 302
+
+Trial 5 is the flow's clock tree from here on. The input-port class is now the largest: the port budgets count from the mean register arrival, and a register clocked after the mean needs that difference plus the 8 ps uncertainty and its hold time from the port path. In run 08 the ``ld_data`` gate domain was clocked 29 ps after the mean. Where the registers behind the ports sit in trials 3 and 5, and how much of that the leaf delays add, was not measured.
 
 ECO by swaps, tried on run 08's routed database
 -----------------------------------------------

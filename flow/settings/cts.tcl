@@ -10,6 +10,11 @@ set buffer_distance 30
 set macro_clock_pins {rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_R
 
+# Macro clock arrival against the mean register arrival at SS, in ps, and the levels above the
+# nearest register leaf that are tried for it
+set macro_clock_offset -20
+set macro_tap_levels 4
+
 # Leaf delay: register leaves earlier than the latest by more than the sum of both get delay
 # cells up to the first figure below the latest
 set leaf_delay_below_latest 20

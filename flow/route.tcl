@@ -64,12 +64,17 @@ detailed_placement
 route_globally 6_congestion_design.rpt
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+# Repair slew again, since the timing repair removes and resizes buffers. Run 09 left 118 pins
+# over the limit after detailed route, up to 440 ps, on nets that the timing repair had changed.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
 global_connect
 route_globally 6_congestion_timing.rpt
 puts "Timing after repair at global route"
 report_corners
+puts "Electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 
 # Antennas
 repair_antennas -iterations $antenna_iterations

@@ -86,9 +86,42 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# Walk flops from the first in band order, always on to the nearest one left. Bands alone left
+# links of 50 um and more where a domain has two clusters in one band, and a scan flop's QN
+# drove them at 420 ps of slew after detailed route (run 09).
+proc nearest_order {flops band_height} {
+  set start [lindex [band_order $flops $band_height] 0]
+  set left {}
+  foreach flop $flops {
+    if {$flop ne $start} {
+      lassign [$flop getLocation] x y
+      lappend left [list $flop $x $y]
+    }
+  }
+  set ordered [list $start]
+  lassign [$start getLocation] x y
+  while {[llength $left]} {
+    set best 0
+    set best_length inf
+    set index 0
+    foreach entry $left {
+      set length [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$length < $best_length} {
+        set best $index
+        set best_length $length
+      }
+      incr index
+    }
+    lassign [lindex $left $best] flop x y
+    lappend ordered $flop
+    set left [lreplace $left $best $best]
+  }
+  return $ordered
+}
+
 # Order a clock root's flops domain by domain, so that a scan link joins two clock-gate domains
-# only where one domain ends. Each domain is walked in bands, and the next domain is the one
-# whose first or last flop lies nearest the end of the walk so far.
+# only where one domain ends. Each domain is walked from nearest to nearest, and the next domain
+# is the one whose first or last flop lies nearest the end of the walk so far.
 proc domain_order {flops band_height} {
   set domains {}
   foreach flop $flops {
@@ -96,7 +129,7 @@ proc domain_order {flops band_height} {
   }
   set walks {}
   dict for {gate members} $domains {
-    dict set walks $gate [band_order $members $band_height]
+    dict set walks $gate [nearest_order $members $band_height]
   }
   set ordered {}
   set first [lindex [band_order [lmap walk [dict values $walks] {lindex $walk 0}] $band_height] 0]
@@ -211,11 +244,15 @@ dict for {root range} $scan_domains {
     }
     connect_scan_out "scan_out\[$chain\]" $previous
     set length [expr {$end - $start + 1}]
+    set links [lmap a [lrange $flops $start [expr {$end - 1}]] b [lrange $flops [expr {$start + 1}] $end] {
+      microns [distance $a $b]
+    }]
 
     # Each SDFH stores SI and drives its inverse, so a chain of odd length inverts.
     puts $report [format "%d %s %d %s %d %s %s" $chain $root $length [expr {$length % 2 ? "yes" : "no"}] \
       $gate_links [[lindex $flops $start] getName] [[lindex $flops $end] getName]]
-    puts "Chain $chain on $root: $length flip-flops, $gate_links links between clock-gate domains"
+    puts [format "Chain %d on %s: %d flip-flops, %d links between clock-gate domains, links %.0f um in all,\
+      longest %.1f um" $chain $root $length $gate_links [tcl::mathop::+ {*}$links] [tcl::mathfunc::max {*}$links]]
   }
 }
 close $report

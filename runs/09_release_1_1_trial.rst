@@ -129,3 +129,12 @@ ECO by swaps, tried on run 08's routed database
 -----------------------------------------------
 
 The eco stage now closes by flavour swaps first and routes nothing when they suffice. On run 08's routed database (old constraints) the swaps reached setup +7.1 ps and hold +2.1 ps with 519 cells to SLVT and 4 one flavour slower, but 38 pins stayed over the slew limit (56 before), so the stage fell back to repair and a full route as in run 08. The route stage now repairs slew and capacitance at global route with a 15% margin, so that fewer pins exceed the limit after detailed route.
+
+Route stage
+-----------
+
+The route stage of run 09 (the clock tree of the 20 + 20 ps window) took 6,486 s at 12 threads (run 08: 5,965 s), with the repair at global route ending at SS -31.2 ps, TNS -1,396.7 ps (run 08: -16.4 ps, -548.9 ps). After detailed route and extraction, read the way the eco stage reads it (parasitics before the SDC): setup SS -40.0 ps, TNS -1,613.9 ps, hold SS -11.9 ps, FF -4.3 ps, and 118 pins over the slew limit, up to 440 ps (run 08: -23.0 ps, 56 pins). The crossing check on that database found the clock pins at 16 ps of transition at SS with the drivers (8 ps at FF), against 123 and 13 ps in run 08, and the crossings within about 11 ps of the drivers case with ideal edges over the band of 10 to 40 ps. Its misses are hold at SS from the ``rst_n`` port (referenced to ``clk``) into ``aclk`` registers, -11.9 ps with the drivers and -21.3 ps at the worst band ends, which the eco stage's hold repair is to remove.
+
+The worst slew pins are scan inputs at the far end of links between two clusters of one gate domain in one band, such as ``u_muldiv/u_divider/quotient_digits[19]`` driving the SI of ``quotient_digits[129]`` 56 um away at 423 ps. The chains are now walked from nearest to nearest within each domain, which shortens the 15 ``clk`` chains' links from about 32.4 mm to 24.0 mm in all (longest link 120 um against 105 um), and the route stage repairs slew once more after the timing repair at global route. Neither change has run through the route stage yet.
+
+The eco stage's swaps reached setup +6.0 ps and hold -4.3 ps with 555 cells to SLVT and 7 one flavour slower, but left 75 pins over the slew limit, so the stage took them back and went on to repair and a full route.

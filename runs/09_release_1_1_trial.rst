@@ -123,7 +123,24 @@ The leaf-delay window was narrowed from 35 + 30 ps to 20 + 20 ps for the skew ai
      - 163, 537, 60, 73, 359
      - 202, 526, 7, 74, 302
 
-Trial 5 is the flow's clock tree from here on. The input-port class is now the largest: the port budgets count from the mean register arrival, and a register clocked after the mean needs that difference plus the 8 ps uncertainty and its hold time from the port path. In run 08 the ``ld_data`` gate domain was clocked 29 ps after the mean. Where the registers behind the ports sit in trials 3 and 5, and how much of that the leaf delays add, was not measured.
+Trial 5 is the flow's clock tree from here on. The input-port class is now the largest: the port budgets count from the mean register arrival, and a register clocked after the mean needs that difference plus the 8 ps uncertainty and its hold time from the port path. In run 08 the ``ld_data`` gate domain was clocked 29 ps after the mean. In trial 5 the 64 registers behind ``ld_data`` are clocked 20.3 ps before to 7.4 ps after the mean (median 20.1 ps before), so lateness is not the cause there. The path from ``ld_data[5]`` shows it: the input delay counts from the reference register's clock arrival taken early (442.0 ps at SS with the 5% derate), the capture register's arrival is taken late (510.1 ps), and a port path gets no common-path credit, so about 47 ps of the hold requirement at SS (34 ps at FF) is the derate on the two insertion delays:
+
+.. code-block:: text
+
+   Startpoint: ld_data[5] (input port clocked by clk)
+   Endpoint: u_regfile/ld_data_q[5]$_DFF_P_
+   Corner: slow
+    442.0  442.0   clock network delay (propagated)
+      0.0  442.0 v input external delay
+      9.1  451.1 v ld_data[5] (in)
+     29.0  480.2 v hold13442/Y (BUFx2_ASAP7_75t_R)
+     ...
+      0.1  607.2 v u_regfile/ld_data_q[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+    510.1  510.1   clock network delay (propagated)
+      8.0  518.1   clock uncertainty
+      4.3  522.4   library hold time
+
+The input-port class therefore follows from the port budgets, which count from the mean register arrival, and the 5% derate on about 470 ps of insertion delay. Only a shorter clock tree would remove it, and this release does not shorten the tree.
 
 ECO by swaps, tried on run 08's routed database
 -----------------------------------------------
@@ -136,5 +153,38 @@ Route stage
 The route stage of run 09 (the clock tree of the 20 + 20 ps window) took 6,486 s at 12 threads (run 08: 5,965 s), with the repair at global route ending at SS -31.2 ps, TNS -1,396.7 ps (run 08: -16.4 ps, -548.9 ps). After detailed route and extraction, read the way the eco stage reads it (parasitics before the SDC): setup SS -40.0 ps, TNS -1,613.9 ps, hold SS -11.9 ps, FF -4.3 ps, and 118 pins over the slew limit, up to 440 ps (run 08: -23.0 ps, 56 pins). The crossing check on that database found the clock pins at 16 ps of transition at SS with the drivers (8 ps at FF), against 123 and 13 ps in run 08, and the crossings within about 11 ps of the drivers case with ideal edges over the band of 10 to 40 ps. Its misses are hold at SS from the ``rst_n`` port (referenced to ``clk``) into ``aclk`` registers, -11.9 ps with the drivers and -21.3 ps at the worst band ends, which the eco stage's hold repair is to remove.
 
 The worst slew pins are scan inputs at the far end of links between two clusters of one gate domain in one band, such as ``u_muldiv/u_divider/quotient_digits[19]`` driving the SI of ``quotient_digits[129]`` 56 um away at 423 ps. The chains are now walked from nearest to nearest within each domain, which shortens the 15 ``clk`` chains' links from about 32.4 mm to 24.0 mm in all (longest link 120 um against 105 um), and the route stage repairs slew once more after the timing repair at global route. Neither change has run through the route stage yet.
+
+A sixth clock tree trial ran the flow at commit 02602c2 from run 09's globally placed database (stitch, legalization and clock tree, 3 threads). The nearest-neighbour chains brought the scan-link class from 202 to 273 hold buffers, as shorter links carry less wire delay, and the new legalization changed the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage
+     - Trial 5
+     - Trial 6
+   * - leaf delay cells
+     - 1,001
+     - 1,558
+   * - register arrivals at SS after repair
+     - 440.1 to 498.4 ps
+     - 458.4 to 516.7 ps
+   * - setup at SS before repair
+     - -92.3 ps, -30.7 ns
+     - -129.6 ps, -44.4 ns
+   * - setup at SS after repair
+     - -5.0 ps, -12.4 ps
+     - -3.2 ps, -6.8 ps
+   * - worst register clock-pin slew at SS
+     - 71.2 ps
+     - 76.9 ps
+   * - delay cells on ``aclk``
+     - 11
+     - 12
+   * - hold buffers: scan link, input port, macro input, crossing, gate domain
+     - 202, 526, 7, 74, 302
+     - 273, 505, 4, 66, 312
+   * - hold buffers in all
+     - 1,111
+     - 1,160
 
 The eco stage's swaps reached setup +6.0 ps and hold -4.3 ps with 555 cells to SLVT and 7 one flavour slower, but left 75 pins over the slew limit, so the stage took them back and went on to repair and a full route.

@@ -6,12 +6,14 @@ create_clock -name aclk -period 10000 [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Allow the top 20 ps between the rising edges at the two clock pins, either way. Inter-clock
-# uncertainty replaces each clock's own, so the values carry the 30 and 8 ps above as well.
-set_clock_uncertainty -from clk -to aclk -setup 50
-set_clock_uncertainty -from aclk -to clk -setup 50
-set_clock_uncertainty -from clk -to aclk -hold 28
-set_clock_uncertainty -from aclk -to clk -hold 28
+# Allow the top 20 ps between the rising edges at the two clock pins, either way, and 8 ps more
+# for the root buffers, whose delay at SS differs by up to 7.5 ps between pin transitions of 10 and
+# 30 ps. Inter-clock uncertainty replaces each clock's own, so the values carry the 30 and 8 ps
+# above as well.
+set_clock_uncertainty -from clk -to aclk -setup 58
+set_clock_uncertainty -from aclk -to clk -setup 58
+set_clock_uncertainty -from clk -to aclk -hold 36
+set_clock_uncertainty -from aclk -to clk -hold 36
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

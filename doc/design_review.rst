@@ -102,7 +102,7 @@ The plan for release 1.1 (clock pins that the top can drive, scan chains within 
    * - 15
      - Inter-clock uncertainty replaces a clock's own uncertainty in OpenSTA. Written as 20 ps on the paths between ``clk`` and ``aclk``, it would time those paths with 20 ps for setup instead of 30 and with 20 ps for hold instead of 28. ``clk`` to ``aclk`` hold at FF was +10.7 ps with the drivers and 8 ps, and about -9.3 ps with 28 ps.
      - serious
-     - The SDC sets 50 ps for setup and 28 ps for hold on both directions between the clocks, with its reason beside it.
+     - The SDC sets 58 ps for setup and 36 ps for hold on both directions between the clocks (30 and 8 ps, the 20 ps offset, and 8 ps for the root buffers' spread over the pins' transition band), with its reason beside it.
      - Sign-off of the final database at SS and FF; the crossing check (``scripts/check_crossings.sh``) in ``make signoff``, whose table is in the run record.
    * - 16
      - Balancing the ``aclk`` tree on the mean arrivals at SS does not place the crossings at FF. To allow 20 ps either way, ``aclk`` had to move by an amount inside an 18 ps window at FF, while routing moved domains by up to 15 ps and the ``dbg_data`` domain sat 32 to 45 ps late.
@@ -112,7 +112,7 @@ The plan for release 1.1 (clock pins that the top can drive, scan chains within 
    * - 17
      - One transition figure for both pins leaves out the root buffers' dependence on it. In the SS Liberty a ``BUFx12`` into 23 fF takes 43.4 ps at 10 ps input transition and 67.6 ps at 80 ps, so pins driven at 80 and 20 ps add about 20 ps between the trees.
      - serious
-     - The integration notes give a transition band for both pins, and the crossing check times the crossings with ideal edges at every pair of band ends (low and high on each pin).
+     - The integration notes give a transition band of 10 to 30 ps for both pins, the SDC adds the root buffers' spread over it (8 ps) to the inter-clock uncertainty, and the crossing check times the crossings with ideal edges at every pair of band ends (low and high on each pin).
      - The crossing check's four ideal-edge cases on the eco and final databases.
    * - 18
      - The 60 ps skew aim could not be shown at the clock tree or global route, and a miss standing as an open item would have blocked the release run, which allows none.

@@ -117,7 +117,7 @@ Clocks and resets
 
 The core clock is taken at 3:10 from the 3.2 GHz memory clock. ``aclk`` is divided by two outside the block and rises with every other edge of ``clk``, so the two are timed as one synchronous family and every path between them is a single-cycle path of ``clk``. No synchronizer is used.
 
-The top must deliver the rising edges of the two clocks at their pins within 20 ps of each other, either way, with the transition of each pin inside the band that the integration notes give. The paths between the two clocks are closed for that offset. The SDC adds it to their uncertainty, 50 ps for setup and 28 ps for hold in both directions, since inter-clock uncertainty replaces the clocks' own 30 and 8 ps.
+The top must deliver the rising edges of the two clocks at their pins within 20 ps of each other, either way. The transition at each pin must lie between 10 and 30 ps, over which the root buffer's delay at SS changes by up to 7.5 ps. The paths between the two clocks are closed for the offset and that spread. The SDC adds 28 ps to their uncertainty, 58 ps for setup and 36 ps for hold in both directions, since inter-clock uncertainty replaces the clocks' own 30 and 8 ps.
 
 Each clock pin drives one ``BUFx12`` root buffer placed at the pin, so the two pins present the same load and an outside driver or an ideal edge delays both trees alike. Below the root buffers the trees are built by the layout flow:
 

@@ -188,3 +188,19 @@ A sixth clock tree trial ran the flow at commit 02602c2 from run 09's globally p
      - 1,160
 
 The eco stage's swaps reached setup +6.0 ps and hold -4.3 ps with 555 cells to SLVT and 7 one flavour slower, but left 75 pins over the slew limit, so the stage took them back and went on to repair and a full route.
+
+ECO, recovery and sign-off
+--------------------------
+
+The eco stage took 4,612 s (run 08: 7,554 s): repair on the route stage's extraction (one slew pin left, 194 cells new or changed), every net routed again from the kept guides with no incremental attempt (0 router violations), then 122 cells to SLVT for setup +5.2 ps at SS, hold +7.8 ps at SS and +8.6 ps at FF, no slew or capacitance violation. Leakage recovery took 1,615 s (SLVT 30.7% to 5.1%), and the speed stage moved 12 cells. The stages after route ran by hand with the Makefile's commands, since this build folder's stage hashes no longer matched the committed clock tree settings, and so did ``make signoff``'s checks:
+
+- eco database, sign-off's timing and electrical checks: setup SS +5.2 ps, hold SS +8.9 ps; ``clocks`` failed on port skew, ``u_seq/inflight[0][3]`` 52.7 ps after the mean at SS against 52.1 ps allowed, a register that a leaf delay had overshot past the former latest arrival (the window since changed, see above).
+- final database: ``SIGNOFF FAIL dfu (not signed off): 28 passed; failed: clocks, record``. Clocks as above; record because the wire length moved from run 08's 565,610 um to 584,310 um. Setup SS +5.0 ps, TT +152.1 ps, FF +218.1 ps; hold SS +19.4 ps, TT +11.4 ps, FF +5.6 ps; shift setup +5.02 ns; clock skew 84.4 ps, clock slew 49.1 ps; power 47.6 mW, leakage 1.34 mW; Vt 5.0% SLVT, 10.1% LVT, 84.8% RVT.
+- own checks: floorplan, scan shift, reset X, Vt count, M7 reservation and the two slack comparisons (0.5 ps largest) passed, and ``own_check_faults.sh`` saw all seven checks fail on their bad inputs. The hold-buffer count was 1,527 (scan link 243, input port 517, macro input 222, crossing 159, gate domain 386) against run 08's 4,274. The crossing check passed on the eco database and failed on the final one in one case: ideal edges with 10 ps at ``clk`` and 40 ps at ``s_axi_aclk``, ``aclk`` to ``clk`` setup at SS -4.1 ps at ``u_regfile/g_queue[0].u_wrq/g_entry[6].next_entry[30]``. The flow closes the crossings only with the drivers, so the Vt recovery spent margin that the mixed band ends needed.
+
+Since then the band is 10 to 30 ps, over which a root buffer's delay at SS changes by up to 7.5 ps, and the inter-clock uncertainty carries 8 ps for it (58 ps setup, 36 ps hold), so that the flow itself closes the crossings for any pair of transitions in the band.
+
+Detailed route repeatability
+----------------------------
+
+The clean rebuild of release 1.0 on another machine repeated run 08 through the repair at global route and differed from detailed route on. In run 08 antenna repair found no violation and changed nothing, so the first step that can differ is ``detailed_route``. Run 09's routed database was stripped of its wires, keeping its guides, and routed through iteration 0 twice at 12 threads: both runs reported the same counts at every tenth (5,076, 10,798, 14,304, 17,999) and 26,248 violations after iteration 0. A third run at 8 threads reported the same counts up to 70% and was then stopped when the machine ran out of memory with sign-off running beside it, so thread-count dependence is not settled.

@@ -138,3 +138,25 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 97,111 placed
      - 12,007 cells, 57.3% utilization
      - 08_one_commit.rst
+   * - release 1.1 trial: root buffers at the clock pins, crossings balanced at SS and FF, chains within gate domains, leaf window 20 + 20 ps
+     - 9837e91
+     - stage by stage in a build folder holding run 08's databases; stages after route and sign-off's checks by hand (SIGNOFF FAIL: port skew 52.7 ps, record)
+     - +5.0
+     - 0
+     - +5.6
+     - 0
+     - 0 router, 0 DRC
+     - 95,086 placed, 1,527 hold buffers
+     - 11,891 cells
+     - 09_release_1_1_trial.rst
+   * - clock tree trials 3, 5 and 6: leaf delays at the leaf buffers' inputs, macro taps timed on four levels, nearest-neighbour chains
+     - 5e4f451 to 02602c2
+     - clock tree stage only, outside the build folder
+     - -3.2 (trial 6, placement parasitics)
+     - -6.8
+     - +4.4
+     - 
+     - not routed
+     - 1,160 hold buffers (trial 6)
+     - 
+     - 09_release_1_1_trial.rst

@@ -127,7 +127,7 @@ Each clock pin drives one ``BUFx12`` root buffer placed at the pin, so the two p
 
 In scan shift (mode ``shift``) both clocks run at 10 ns and ``scan_en`` is held at 1. The 16 chains never mix the two clock domains: chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``aclk`` flip-flops.
 
-Within each clock, the chains are ordered clock-gate domain by domain, so that a flip-flop's scan input comes from a flip-flop behind the same clock gate wherever the chain allows. Each domain is walked through horizontal bands 4.32 um high in alternating directions, the next domain is the one whose first or last flip-flop lies nearest the end of the walk so far, and the walk is cut into chains of equal length (within one flip-flop). A scan link between two gate domains sees their skew as hold, while a link within one domain sees almost none.
+Within each clock, the chains are ordered clock-gate domain by domain, so that a flip-flop's scan input comes from a flip-flop behind the same clock gate wherever the chain allows. Each domain is walked from its first flip-flop in band order (bands 4.32 um high) always on to the nearest one left, the next domain is the one whose first or last flip-flop lies nearest the end of the walk so far, and the walk is cut into chains of equal length (within one flip-flop). A scan link between two gate domains sees their skew as hold, while a link within one domain sees almost none.
 
 ``rst_n`` is sampled by an ``aclk`` register and registered once more on ``clk`` before it acts, so the AXI side sees a core reset at the same edge as the core and can hold off core-domain accesses. ``s_axi_aresetn`` is registered once on ``aclk``. The exact edges, the minimum lengths (4 ``clk`` cycles and 2 ``aclk`` cycles) and what each reset clears are in the interface document. Each minimum length covers the other domain's sampling edge whatever the phase: 4 ``clk`` cycles always contain two ``aclk`` edges.
 

@@ -220,6 +220,12 @@ views: final
 	      echo "views: the $$mode SDC does not read on its own"; exit 1; }; \
 	  grep "^check_view_sdc: " $(BUILD_DIR)/views/check_sdc_$$mode.log; \
 	done
+	@echo "views: integration figures at SS, TT and FF"
+	@FIGURES_DATABASE=$(BUILD_DIR)/final.odb FIGURES_SPEF=$(BUILD_DIR)/views/dfu_slow.spef \
+	  FIGURES_REPORT=$(BUILD_DIR)/views/integration_figures.rpt BUILD_DIR=$(BUILD_DIR)/views/figures \
+	  $(OPENROAD) scripts/integration_figures.tcl > $(BUILD_DIR)/views/integration_figures.log 2>&1 || \
+	  { tail -n 5 $(BUILD_DIR)/views/integration_figures.log; echo "views: the integration figures failed"; exit 1; }
+	@cat $(BUILD_DIR)/views/integration_figures.rpt
 	@mkdir -p $(BUILD_DIR)/views/faults
 	@if CHECK_SDC=$(PROJECT_ROOT)/constraints/dfu_func.sdc CHECK_MODE=func $(OPENROAD) scripts/check_view_sdc.tcl \
 	    > $(BUILD_DIR)/views/faults/check_sdc.log 2>&1; then \

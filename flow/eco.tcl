@@ -102,6 +102,7 @@ rename design_is_routed eco_design_is_routed
 proc design_is_routed {args} {
   return 0
 }
+set_max_fanout $eco_max_fanout [current_design]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_utilization $max_utilization
 puts "Timing after repair_design, changed nets estimated"
 report_corners

@@ -160,3 +160,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 1,160 hold buffers (trial 6)
      - 
      - 09_release_1_1_trial.rst
+   * - release 1.1 build: root buffers, crossings at SS and FF, chains within gate domains, leaf delays at the leaf buffers' inputs; eco repair with a fanout limit of 80
+     - 1a40786, eco and later 466ca94
+     - every stage from an empty build folder, stopped in leakage on 53 slew pins of one net, continued from eco at 466ca94 (SIGNOFF PASS, 28 passed; own crossing check failed by 0.33 ps; clock skew 84.1 ps)
+     - +5.0
+     - 0
+     - +5.4
+     - 0
+     - 0 router, 0 DRC
+     - 95,513 placed, 1,406 hold buffers
+     - 11,910 cells
+     - 10_release_1_1_build.rst

@@ -57,6 +57,7 @@ file delete -force $build_dir/6_eco.odb $build_dir/6_eco_repaired.odb
 # flavour slower where setup allows it.
 source $::env(PROJECT_ROOT)/flow/settings/leakage.tcl
 source $::env(PROJECT_ROOT)/flow/speed_step.tcl
+crossing_margin 1
 set faster [speed_step $build_dir/6_route.spef]
 set slower [hold_step $build_dir/6_route.spef $eco_swap_hold_margin $eco_swap_setup_guard $speed_rounds]
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
@@ -70,6 +71,7 @@ if {$setup >= $final_margin && $hold >= 0 && !$electrical} {
   dict for {name master} [dict merge $faster $slower] {
     puts "ECO swap: $name $master -> [[[$block findInst $name] getMaster] getName]"
   }
+  crossing_margin 0
   write_worst_endpoints $build_dir/6_eco_worst.tsv 20
   file copy -force $build_dir/6_route.spef $build_dir/6_eco.spef
   close_stage 6_eco.odb
@@ -83,6 +85,7 @@ dict for {name master} [dict merge $faster $slower] {
   replace_cell [sta::find_instance $name] $master
 }
 read_parasitics_and_constraints $build_dir/6_route.spef
+crossing_margin 1
 report_corners
 report_electrical
 

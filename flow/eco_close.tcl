@@ -6,6 +6,7 @@ source $::env(PROJECT_ROOT)/flow/settings/leakage.tcl
 source $::env(PROJECT_ROOT)/flow/speed_step.tcl
 open_routed 6_eco_routed.odb
 read_parasitics_and_constraints $build_dir/6_eco.spef
+crossing_margin 1
 set block [ord::get_db_block]
 puts "Timing after the ECO route, extracted"
 report_corners
@@ -19,6 +20,7 @@ dict for {name master} $original {
 }
 report_corners
 puts "Electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+crossing_margin 0
 write_worst_endpoints $build_dir/6_eco_worst.tsv 20
 
 close_stage 6_eco.odb

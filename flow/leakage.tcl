@@ -7,6 +7,7 @@ source $::env(PROJECT_ROOT)/flow/clock_network.tcl
 source $::env(PROJECT_ROOT)/flow/speed_step.tcl
 open_routed 6_eco.odb
 read_parasitics_and_constraints $build_dir/6_eco.spef
+crossing_margin 1
 set block [ord::get_db_block]
 
 # Parasitics are read again after each batch of swaps, since a swapped cell's nets otherwise time

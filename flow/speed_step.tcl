@@ -2,6 +2,27 @@
 
 source $::env(PROJECT_ROOT)/flow/clock_network.tcl
 
+# Add crossing_setup_margin to the SDC's setup uncertainty on the paths between the clocks (on 1), or
+# set it back to the SDC's (on 0). The values are read from the SDC, where each direction has one
+# line; any other count stops the stage.
+proc crossing_margin {on} {
+  global sdc_func crossing_setup_margin
+  set file [open $sdc_func]
+  set text [read $file]
+  close $file
+  set pattern {^\s*set_clock_uncertainty\s+-from\s+(\S+)\s+-to\s+(\S+)\s+-setup\s+([0-9.]+)\s*$}
+  set found 0
+  foreach {line from to value} [regexp -all -inline -line $pattern $text] {
+    set added [expr {$on ? $crossing_setup_margin : 0}]
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {$value + $added}]
+    puts "Crossing margin: setup uncertainty from $from to $to [expr {$value + $added}] ps"
+    incr found
+  }
+  if {$found != 2} {
+    error "crossing_margin: $found setup uncertainties between clocks in $sdc_func, 2 expected"
+  }
+}
+
 proc read_spef_corners {spef} {
   global corner_tags
   foreach corner [dict keys $corner_tags] {

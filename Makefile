@@ -129,7 +129,7 @@ route: cts
 
 eco: route
 	$(call stage,eco,6_eco.odb,$(BUILD_DIR)/route.hash $(COMMON) flow/reports.tcl flow/clock_network.tcl \
-	  flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_close.tcl flow/speed_step.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/route.tcl \
+	  flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_close.tcl flow/speed_step.tcl flow/clock_balance.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/route.tcl \
 	  $(SETTINGS)/leakage.tcl,\
 	  $(OPENROAD) flow/eco.tcl && OPENROAD="$(OPENROAD)" flow/eco_route.sh)
 

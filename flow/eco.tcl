@@ -58,25 +58,37 @@ file delete -force $build_dir/6_eco.odb $build_dir/6_eco_repaired.odb
 source $::env(PROJECT_ROOT)/flow/settings/leakage.tcl
 source $::env(PROJECT_ROOT)/flow/speed_step.tcl
 crossing_margin 1
-set faster [speed_step $build_dir/6_route.spef]
-set slower [hold_step $build_dir/6_route.spef $eco_swap_hold_margin $eco_swap_setup_guard $speed_rounds]
-set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {
-  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
-}]]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "ECO swaps: %d cells to SLVT, %d one flavour slower; setup WNS %.1f ps, hold WNS %.1f ps,\
-  %d slew or capacitance violations" [dict size $faster] [dict size $slower] $setup $hold $electrical]
-if {$setup >= $final_margin && $hold >= 0 && !$electrical} {
-  dict for {name master} [dict merge $faster $slower] {
-    puts "ECO swap: $name $master -> [[[$block findInst $name] getMaster] getName]"
+# A clk tree whose routed arrivals spread beyond the window is balanced at its leaves, which
+# needs a new route, so the swaps are not tried then.
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+set spread [balance_spread]
+set balance_clock [expr {$spread > $eco_clock_below + $eco_clock_above}]
+set faster {}
+set slower {}
+if {$balance_clock} {
+  puts [format "ECO: clk arrivals spread over %.1f ps, beyond the window of %.1f ps, so the clock is balanced and every net routed again" \
+    $spread [expr {$eco_clock_below + $eco_clock_above}]]
+} else {
+  set faster [speed_step $build_dir/6_route.spef]
+  set slower [hold_step $build_dir/6_route.spef $eco_swap_hold_margin $eco_swap_setup_guard $speed_rounds]
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
+  }]]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "ECO swaps: %d cells to SLVT, %d one flavour slower; setup WNS %.1f ps, hold WNS %.1f ps,\
+    %d slew or capacitance violations" [dict size $faster] [dict size $slower] $setup $hold $electrical]
+  if {$setup >= $final_margin && $hold >= 0 && !$electrical} {
+    dict for {name master} [dict merge $faster $slower] {
+      puts "ECO swap: $name $master -> [[[$block findInst $name] getMaster] getName]"
+    }
+    crossing_margin 0
+    write_worst_endpoints $build_dir/6_eco_worst.tsv 20
+    file copy -force $build_dir/6_route.spef $build_dir/6_eco.spef
+    close_stage 6_eco.odb
+    write_def $build_dir/6_eco.def
+    exit
   }
-  crossing_margin 0
-  write_worst_endpoints $build_dir/6_eco_worst.tsv 20
-  file copy -force $build_dir/6_route.spef $build_dir/6_eco.spef
-  close_stage 6_eco.odb
-  write_def $build_dir/6_eco.def
-  exit
 }
 
 # Otherwise take the swaps back, add and resize cells, and route again
@@ -91,6 +103,14 @@ report_electrical
 
 set cells_before [cell_signatures]
 set nets_before [net_signatures]
+
+# Balance the clk tree at its leaves first, so that the repairs see the new arrivals
+if {$balance_clock} {
+  for {set pass 0} {$pass < $eco_clock_passes} {incr pass} {
+    if {![balance_clock_leaves $eco_clock_below $eco_clock_above $eco_clock_cell $eco_clock_step]} break
+  }
+  report_corners
+}
 
 # Repair on extracted parasitics, with each net that the repair changes estimated from its
 # placement; the other nets keep their extracted parasitics and their wires. On a routed design,

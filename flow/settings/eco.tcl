@@ -19,3 +19,13 @@ set eco_max_fanout 80
 # at this margin, moving hold-path cells one flavour slower only with this much setup slack
 set eco_swap_hold_margin 2
 set eco_swap_setup_guard 20
+
+# Window of the clk register arrivals at SS about their mean, on the route stage's extraction.
+# Beyond it the eco stage takes leaf delay cells away from late registers and puts a cell in front
+# of early ones, in up to this many passes (see flow/clock_balance.tcl). Run 10's bulk lay 23 ps
+# below and 22 ps above the mean, and its tails reached 408.8 and 492.9 ps about 448.4 ps.
+set eco_clock_below 25
+set eco_clock_above 20
+set eco_clock_passes 2
+set eco_clock_cell BUFx2_ASAP7_75t_R
+set eco_clock_step 25

@@ -162,6 +162,27 @@ Before and after
      - 4,008 s (swaps left 45 slew pins; full route)
      - 7,554 s
 
+Eco trial at 9387fa6: clock balance and crossing margin
+-------------------------------------------------------
+
+Two changes address run 10's misses, and both work in the eco stage and after it, so they were tried on run 10's routed database. The eco stage was run again in the same clone (``make final`` at commit 9387fa6, eco 3,931 s):
+
+- Crossing margin (commit 1c0e256). The eco, leakage and speed stages add 8 ps to the SDC's setup uncertainty between ``clk`` and ``aclk`` (66 ps), and take it off where their slack is written for the comparison with sign-off. A session on run 10's eco database showed the effect: worst ``clk`` to ``aclk`` setup went from +5.12 ps to -2.88 ps with the margin and back to +5.12 ps without it. On an SDC with one of the two lines missing, the step stops.
+- Clock balance (commit 9387fa6, ``flow/clock_balance.tcl``). The ``clk`` arrivals on the route stage's extraction spread over 83.8 ps (407.9 to 491.7 ps, mean 448.2 ps), beyond the window of 25 ps below and 20 ps above the mean. So the swaps were not tried. In two passes, 14 leaf delay cells were taken away from late registers (39.6 to 43.8 ps each) and 11 ``BUFx2`` went in front of early ones. Before the new nets were routed, the arrivals ran from 424.2 to 477.7 ps.
+
+The repair then inserted 22 buffers for slew and fanout and 116 hold buffers. It reached setup +7.6 ps and hold +11.0 ps at SS and +10.0 ps at FF, on estimates in which the new clock nets had no wire. After the full route (0 router violations) and extraction:
+
+- The ``clk`` register arrivals at SS, measured on the eco database as sign-off measures them (midway between early and late), spread over **60.2 ps**: 423.3 to 483.5 ps, against 83.8 ps before the balance. The latest registers are ``u_muldiv/u_multiplier/loop_info[*]``, the earliest ``u_regfile/g_queue[1].u_wrq/g_entry[12].next_entry[*]``.
+- Setup at SS was -3.6 ps before and +7.1 ps after 31 cells went to SLVT.
+- Hold missed at -1.4 ps at SS and -4.9 ps at FF. The repair had timed the balanced registers without the new clock wires, and the stage has no hold step after its route.
+- 22 pins missed the slew limit, up to 338 ps. All lie on ``u_regfile/g_queue[1].u_wrq/net7103``, 70 loads on a ``BUFx24``, under the fanout limit of 80. The net met the limit in run 10's first route.
+
+So the eco database of this trial is not clean, and the stages after it were not judged. The next step is to keep the balance and the margin, with three more changes in the eco stage:
+
+- a lower fanout limit for the repair (34 nets have more than 64 loads, 220 more than 48);
+- a hold step after the route that moves cells of hold paths one flavour slower where setup allows, as the swaps do;
+- estimated parasitics for the new clock nets before the repair.
+
 Detailed route repeatability
 ----------------------------
 
@@ -170,6 +191,6 @@ Run 09's routed database, stripped of its wires with its guides kept, was routed
 Still open after run 10
 -----------------------
 
-- The crossing check, which misses by up to 0.33 ps in the mixed band cases.
-- Clock skew, at 84.1 ps against release 1.0's 73.3 ps.
+- The crossing check, which misses by up to 0.33 ps in the mixed band cases; the crossing margin of the eco trial has not yet been judged on a clean eco database.
+- Clock skew, at 84.1 ps against release 1.0's 73.3 ps; the eco trial's clock balance brought the routed spread to 60.2 ps, with hold and slew misses left to close.
 - The one uninterrupted ``make signoff`` at one commit, and the release run.

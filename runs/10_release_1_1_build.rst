@@ -177,7 +177,9 @@ The repair then inserted 22 buffers for slew and fanout and 116 hold buffers. It
 - Hold missed at -1.4 ps at SS and -4.9 ps at FF. The repair had timed the balanced registers without the new clock wires, and the stage has no hold step after its route.
 - 22 pins missed the slew limit, up to 338 ps. All lie on ``u_regfile/g_queue[1].u_wrq/net7103``, 70 loads on a ``BUFx24``, under the fanout limit of 80. The net met the limit in run 10's first route.
 
-So the eco database of this trial is not clean, and the stages after it were not judged. The next step is to keep the balance and the margin, with three more changes in the eco stage:
+- The crossing check (``scripts/check_crossings.sh``, run by hand with the flow's extraction ``6_eco.spef`` in place of sign-off's) passed on this eco database in all five cases. The worst setup was +11.01 ps (ideal high/low, ``clk`` to ``aclk`` at SS, ``u_axi/u_high_gate.u_icg/ENA``; drivers +16.39 ps), and the worst hold +3.67 ps (ideal low/high, ``clk`` to ``aclk`` at FF).
+
+So the crossing margin closes the band as intended. But the eco database of this trial is not clean, and the stages after it were not judged. The next step is to keep the balance and the margin, with three more changes in the eco stage:
 
 - a lower fanout limit for the repair (34 nets have more than 64 loads, 220 more than 48);
 - a hold step after the route that moves cells of hold paths one flavour slower where setup allows, as the swaps do;

@@ -72,7 +72,7 @@ Every stage on the routed database opens it the way sign-off does, with the extr
 The list of open items is `tb/pending`, which sign-off reads with the testbench; it is empty. What is left:
 
 - Release 1.1 has not been built in one uninterrupted `make signoff` at one commit. Run 10 ran its first stages at 1a40786 and its eco stage and later ones at 466ca94.
-- Crossings with ideal edges: in run 10, `scripts/check_crossings.sh` failed by 0.33 ps in the mixed cases of the band (10 ps at one clock pin and 30 ps at the other). The flow closes every path, the crossings included, to +5.0 ps with the SDC's drivers, and the mixed cases cost a crossing about 5.6 ps more. The SDC's 8 ps for the root buffers' spread stands in for the band in sessions that see only the drivers. The ideal-edge cases time the spread itself on top of that allowance. Since commit 1c0e256 the eco, leakage and speed stages close the crossings with 8 ps more setup uncertainty than the SDC. That has not yet been judged on a clean eco database (run 10 record, eco trial).
+- Crossings with ideal edges: in run 10, `scripts/check_crossings.sh` failed by 0.33 ps in the mixed cases of the band (10 ps at one clock pin and 30 ps at the other). The flow closes every path, the crossings included, to +5.0 ps with the SDC's drivers, and the mixed cases cost a crossing about 5.6 ps more. The SDC's 8 ps for the root buffers' spread stands in for the band in sessions that see only the drivers. The ideal-edge cases time the spread itself on top of that allowance. Since commit 1c0e256 the eco, leakage and speed stages close the crossings with 8 ps more setup uncertainty than the SDC. On the eco trial's database, which is not clean for other reasons, the crossing check then passed in all five cases: worst setup +11.0 ps, worst hold +3.7 ps (run 10 record, eco trial).
 - Clock skew: 84.1 ps at SS in run 10 (release 1.0: 73.3 ps; aim 60 ps), set by a few gate domains whose routed arrivals leave the bulk (425 to 470 ps). The `u_muldiv/u_round/finish_*` registers come at 408.8 ps, with no leaf delay. `u_muldiv/operand[90]` comes at 492.9 ps, behind three stacked leaf delays that the tree judged on placement parasitics. Three attempts at the aim are recorded (runs 09 and 10, and the leaf-input trial of the clock tree stage). Since commit 9387fa6 the eco stage balances the routed tree at its leaves. On run 10's routed database that brought the spread to 60.2 ps after the new route. The same trial then missed hold by 4.9 ps at FF, and 22 pins on a 70-load net missed the slew limit, so that eco database is not clean (run 10 record, eco trial).
 - Hold buffers that remain in run 10's final database: 588 on input ports, where the 5% derate on both the reference register's and the capture register's insertion delay (about 47 ps at SS, with no common-path credit for a port path) sets most of the hold requirement. There are also 347 on data paths between gate domains, 269 on scan links, 177 on crossings and 25 on macro inputs.
 - Margins of release 1.0 are thin: setup +5.0 ps at SS and hold +8.7 ps at FF. The IR drop of 1.99% leaves 0.07 mV and rests on the macro's typical-only view, counted at its Liberty power plus 1.5 mW a macro, so it is an upper bound for the specification's 1.5 mW.

@@ -179,11 +179,18 @@ The repair then inserted 22 buffers for slew and fanout and 116 hold buffers. It
 
 - The crossing check (``scripts/check_crossings.sh``, run by hand with the flow's extraction ``6_eco.spef`` in place of sign-off's) passed on this eco database in all five cases. The worst setup was +11.01 ps (ideal high/low, ``clk`` to ``aclk`` at SS, ``u_axi/u_high_gate.u_icg/ENA``; drivers +16.39 ps), and the worst hold +3.67 ps (ideal low/high, ``clk`` to ``aclk`` at FF).
 
-So the crossing margin closes the band as intended. But the eco database of this trial is not clean, and the stages after it were not judged. The next step is to keep the balance and the margin, with three more changes in the eco stage:
+The leakage, speed, fill and final stages then ran (leakage 29.9% to 4.1% SLVT; final setup +5.0 ps, hold -1.2 ps at SS and -4.8 ps at FF, as the eco database left it). ``signoff run signoff/dfu.toml --only parasitics,clocks -j 4`` on that final database gave ``SIGNOFF FAIL``: clocks, 14 of 16 items passed.
+
+- Clock skew: 60.0 ps, against run 10's 84.1 ps and release 1.0's 73.3 ps.
+- Port skew: 22.3 ps.
+- Clock slew at TT: failed at 74.4 ps against 60 ps, on 43 register clock pins, the worst ``u_muldiv/u_multiplier/loop_info[28]``. Their delay cell was taken away, and the cell before it now drives them all. The balance does not yet check the clock slew that a removal leaves.
+
+So the crossing margin closes the band as intended, and the balance reaches the skew aim. But the eco database of this trial is not clean, and its final database fails sign-off's clock slew. The next step is to keep the balance and the margin, with three more changes in the eco stage:
 
 - a lower fanout limit for the repair (34 nets have more than 64 loads, 220 more than 48);
 - a hold step after the route that moves cells of hold paths one flavour slower where setup allows, as the swaps do;
-- estimated parasitics for the new clock nets before the repair.
+- estimated parasitics for the new clock nets before the repair;
+- no removal of a delay cell where the driver before it would leave its registers over the clock slew limit (or that driver made stronger).
 
 Detailed route repeatability
 ----------------------------
@@ -194,5 +201,5 @@ Still open after run 10
 -----------------------
 
 - The crossing check, which misses by up to 0.33 ps in the mixed band cases; the crossing margin of the eco trial has not yet been judged on a clean eco database.
-- Clock skew, at 84.1 ps against release 1.0's 73.3 ps; the eco trial's clock balance brought the routed spread to 60.2 ps, with hold and slew misses left to close.
+- Clock skew, at 84.1 ps against release 1.0's 73.3 ps; the eco trial's clock balance brought sign-off's clock skew to 60.0 ps, with hold, slew and clock-slew misses left to close.
 - The one uninterrupted ``make signoff`` at one commit, and the release run.

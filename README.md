@@ -12,7 +12,7 @@ The design is **signed off** at commit 8f219f6: `make signoff THREADS=12 SIGNOFF
 
 Release 1.1 is in progress and not signed off. Commit 9837e91 and later change the constraints, the clock tree, the scan order, the route stage and the eco stage, and add the hold-buffer and crossing checks. The constraints add inter-clock uncertainty for a 20 ps offset between the clock pins and for the root buffers' spread over the pins' transition band. The clock tree puts a root buffer at each clock pin, places the macro clock taps before the mean register arrival, chooses the `aclk` balance from the crossing slacks at SS and FF, and places leaf delays at the leaf buffers' inputs. The scan chains stay within clock-gate domains and are walked nearest to nearest. The route stage repairs slew again after the timing repair. The eco stage tries flavour swaps first, drops the incremental route attempts, and repairs with a fanout limit of 80.
 
-Run 10 built the release 1.1 flow from an empty build folder: every stage at commit 1a40786, then the eco stage and later at 466ca94, after the first eco database had 53 pins over the slew limit on a 111-load net. Sign-off of the final database ended `SIGNOFF PASS dfu: 28 passed` (signoff 1.6d). Setup was +5.0 ps at SS and hold +5.4 ps at FF. The build has 1,406 hold buffers against release 1.0's 4,274, and power is 47.5 mW with 1.28 mW of leakage. Every own check passed except the crossing check, which missed by 0.33 ps in the ideal-edge cases with one pin at each end of the band. The clock skew is 84.1 ps, above release 1.0's 73.3 ps. Run 10 is therefore not the release. An eco trial on run 10's routed database, with a clock balance at the tree's leaves and a setup margin for the crossings (commits 1c0e256 and 9387fa6), brought the routed clock spread to 60.2 ps. It left hold and slew misses that the eco stage does not close yet. Record in `runs/10_release_1_1_build.rst`. Run 09 was the earlier trial, in `runs/09_release_1_1_trial.rst`.
+Run 10 built the release 1.1 flow from an empty build folder: every stage at commit 1a40786, then the eco stage and later at 466ca94, after the first eco database had 53 pins over the slew limit on a 111-load net. Sign-off of the final database ended `SIGNOFF PASS dfu: 28 passed` (signoff 1.6d). Setup was +5.0 ps at SS and hold +5.4 ps at FF. The build has 1,406 hold buffers against release 1.0's 4,274, and power is 47.5 mW with 1.28 mW of leakage. Every own check passed except the crossing check, which missed by 0.33 ps in the ideal-edge cases with one pin at each end of the band. The clock skew is 84.1 ps, above release 1.0's 73.3 ps. Run 10 is therefore not the release. An eco trial on run 10's routed database, with a clock balance at the tree's leaves and a setup margin for the crossings (commits 1c0e256 and 9387fa6), brought sign-off's clock skew to 60.0 ps. It left hold, slew and clock-slew misses that the eco stage does not close yet. Record in `runs/10_release_1_1_build.rst`. Run 09 was the earlier trial, in `runs/09_release_1_1_trial.rst`.
 
 ## Release 1.0
 
@@ -73,7 +73,7 @@ The list of open items is `tb/pending`, which sign-off reads with the testbench;
 
 - Release 1.1 has not been built in one uninterrupted `make signoff` at one commit. Run 10 ran its first stages at 1a40786 and its eco stage and later ones at 466ca94.
 - Crossings with ideal edges: in run 10, `scripts/check_crossings.sh` failed by 0.33 ps in the mixed cases of the band (10 ps at one clock pin and 30 ps at the other). The flow closes every path, the crossings included, to +5.0 ps with the SDC's drivers, and the mixed cases cost a crossing about 5.6 ps more. The SDC's 8 ps for the root buffers' spread stands in for the band in sessions that see only the drivers. The ideal-edge cases time the spread itself on top of that allowance. Since commit 1c0e256 the eco, leakage and speed stages close the crossings with 8 ps more setup uncertainty than the SDC. On the eco trial's database, which is not clean for other reasons, the crossing check then passed in all five cases: worst setup +11.0 ps, worst hold +3.7 ps (run 10 record, eco trial).
-- Clock skew: 84.1 ps at SS in run 10 (release 1.0: 73.3 ps; aim 60 ps), set by a few gate domains whose routed arrivals leave the bulk (425 to 470 ps). The `u_muldiv/u_round/finish_*` registers come at 408.8 ps, with no leaf delay. `u_muldiv/operand[90]` comes at 492.9 ps, behind three stacked leaf delays that the tree judged on placement parasitics. Three attempts at the aim are recorded (runs 09 and 10, and the leaf-input trial of the clock tree stage). Since commit 9387fa6 the eco stage balances the routed tree at its leaves. On run 10's routed database that brought the spread to 60.2 ps after the new route. The same trial then missed hold by 4.9 ps at FF, and 22 pins on a 70-load net missed the slew limit, so that eco database is not clean (run 10 record, eco trial).
+- Clock skew: 84.1 ps at SS in run 10 (release 1.0: 73.3 ps; aim 60 ps), set by a few gate domains whose routed arrivals leave the bulk (425 to 470 ps). The `u_muldiv/u_round/finish_*` registers come at 408.8 ps, with no leaf delay. `u_muldiv/operand[90]` comes at 492.9 ps, behind three stacked leaf delays that the tree judged on placement parasitics. Three attempts at the aim are recorded (runs 09 and 10, and the leaf-input trial of the clock tree stage). Since commit 9387fa6 the eco stage balances the routed tree at its leaves. On run 10's routed database, sign-off's clock skew on the trial's final database was 60.0 ps. The same trial missed hold by 4.9 ps at FF, and 22 pins on a 70-load net missed the slew limit. It also failed sign-off's clock slew at TT: 74.4 ps on 43 registers whose delay cell was taken away. So that trial is not clean (run 10 record, eco trial).
 - Hold buffers that remain in run 10's final database: 588 on input ports, where the 5% derate on both the reference register's and the capture register's insertion delay (about 47 ps at SS, with no common-path credit for a port path) sets most of the hold requirement. There are also 347 on data paths between gate domains, 269 on scan links, 177 on crossings and 25 on macro inputs.
 - Margins of release 1.0 are thin: setup +5.0 ps at SS and hold +8.7 ps at FF. The IR drop of 1.99% leaves 0.07 mV and rests on the macro's typical-only view, counted at its Liberty power plus 1.5 mW a macro, so it is an upper bound for the specification's 1.5 mW.
 - The eco stage's swaps alone left pins over the slew limit every time: 38 on run 08's routed database, 75 on run 09's and 45 on run 10's. So each time the stage routed every net again (run 10: 4,008 s). In run 10, 53 of the 62 pins after the route stage lay on one net with 111 loads. A trial with the fanout limit at global route as well (stopped before detailed route) left 20 pins in the estimate against 34. The route stage does not have that limit yet.

@@ -88,7 +88,7 @@ One premise was not taken: that a registered ready cannot see the current transf
 Release 1.1
 -----------
 
-The plan for release 1.1 (clock pins that the top can drive, scan chains within clock-gate domains, fewer hold buffers) was reviewed against the requirements, the locked limits, the constraints, the integration notes and run 08's record. Each row is a fault found in the plan, with its fix and the run that covers it.
+The plan for release 1.1 (clock pins that the top can drive, scan chains within clock-gate domains, fewer hold buffers) was reviewed against the requirements, the locked limits, the constraints, the integration notes and run 08's record. Each row is a fault found in the plan, with the fix as far as it has been made and the run that covers it, or what is still open.
 
 .. list-table::
    :header-rows: 1
@@ -103,25 +103,25 @@ The plan for release 1.1 (clock pins that the top can drive, scan chains within 
      - Inter-clock uncertainty replaces a clock's own uncertainty in OpenSTA. Written as 20 ps on the paths between ``clk`` and ``aclk``, it would time those paths with 20 ps for setup instead of 30 and with 20 ps for hold instead of 28. ``clk`` to ``aclk`` hold at FF was +10.7 ps with the drivers and 8 ps, and about -9.3 ps with 28 ps.
      - serious
      - The SDC sets 58 ps for setup and 36 ps for hold on both directions between the clocks (30 and 8 ps, the 20 ps offset, and 8 ps for the root buffers' spread over the pins' transition band), with its reason beside it.
-     - Sign-off of the final database at SS and FF; the crossing check (``scripts/check_crossings.sh``) in ``make signoff``, whose table is in the run record.
+     - Run 10: sign-off of the final database at SS and FF, and the crossing check (``scripts/check_crossings.sh``) in ``make signoff``, whose table is in the run record.
    * - 16
      - Balancing the ``aclk`` tree on the mean arrivals at SS does not place the crossings at FF. To allow 20 ps either way, ``aclk`` had to move by an amount inside an 18 ps window at FF, while routing moved domains by up to 15 ps and the ``dbg_data`` domain sat 32 to 45 ps late.
      - serious
      - The number of delay cells on ``aclk`` is chosen from the worst register crossing slack, setup and hold, both directions, at SS and FF together, then corrected one cell at a time on the timing. Hold repair on the crossings is expected and counted as its own class.
-     - The clock tree stage's crossing report, and the crossing check with drivers and with ideal edges on the eco and final databases.
+     - Run 10: the clock tree stage's crossing report, and the crossing check with drivers and with ideal edges on the eco and final databases.
    * - 17
      - One transition figure for both pins leaves out the root buffers' dependence on it. In the SS Liberty a ``BUFx12`` into 23 fF takes 43.4 ps at 10 ps input transition and 67.6 ps at 80 ps, so pins driven at 80 and 20 ps add about 20 ps between the trees.
      - serious
-     - The integration notes give a transition band of 10 to 30 ps for both pins, the SDC adds the root buffers' spread over it (8 ps) to the inter-clock uncertainty, and the crossing check times the crossings with ideal edges at every pair of band ends (low and high on each pin).
-     - The crossing check's four ideal-edge cases on the eco and final databases.
+     - The SDC adds the root buffers' spread over pin transitions of 10 to 30 ps (8 ps) to the inter-clock uncertainty, and the crossing check times the crossings with ideal edges at every pair of ends of that band (low and high on each pin). The band is not in the integration notes: they describe the release 1.0 database, which has no root buffers, and give no band for it.
+     - Run 10: the crossing check's four ideal-edge cases on the eco and final databases, which missed setup by up to 0.33 ps in the mixed cases (one pin at each end of the band). On the eco trial's database of run 10, not clean for other reasons, all five cases passed. Open.
    * - 18
      - The 60 ps skew aim could not be shown at the clock tree or global route, and a miss standing as an open item would have blocked the release run, which allows none.
      - serious
      - Skew and hold-buffer counts are aims judged on the extraction after detailed route. A miss after three attempts is written in the README and the run record, and the release goes on if both improve on release 1.0. The hold-buffer check's bound is the count that the release reaches.
-     - The run record's before-and-after table against run 08.
+     - Run 10: the run record's before-and-after table against run 08.
    * - 19
      - The integration notes' port-budget table, reference registers and flat-timing margins count from mean arrivals that the root buffers and the ``aclk`` balance move, so rewriting only the clock section would leave them stale. The handed-off ``dfu_func.sdc`` keeps the drivers, so it cannot serve as the ideal-edge check.
      - minor
-     - Every table that counts from the mean arrivals is regenerated from the release 1.1 database. The ideal-edge check reads the SDC with ``clock_pin_transition`` set, which puts ideal edges with a given transition on the clock pins in place of the drivers.
-     - ``make views`` on the release 1.1 database and the integration notes.
+     - ``make views`` writes the figures that those tables count from (``scripts/integration_figures.tcl``: the reference registers, the mean arrivals at SS, TT and FF, and the worst slack by group for flat timing). The ideal-edge check reads the SDC with ``clock_pin_transition`` set, which puts ideal edges with a given transition on the clock pins in place of the drivers. No release 1.1 database has been signed off, so the integration notes' tables were not regenerated and are those of release 1.0.
+     - The ideal-edge check: run 10's crossing check. The tables: open, since no release 1.1 database exists.
 

@@ -3,7 +3,7 @@ Suwon-DFU integration
 
 Suwon-DFU is the decimal floating-point unit of one core. It is delivered as one flat ASAP7 block, cell ``dfu``, 186.138 by 134.19 um, closed at 960 MHz at the slow corner (SS, 0.63 V, 100 C) with hold also met at the fast corner (FF, 0.77 V, 0 C). You place it as a hard macro, connect its edge pins and its M9 supply straps, and route the core's result and L2 buses across it on reserved M7 tracks. The behaviour at the pins is given in the Suwon-DFU interface, and the design behind it in the Suwon-DFU specification.
 
-The clock insertion delays, the Vt mix and the power figures come from run 08 (commit 8f219f6), whose final database was signed off. The pin map, the mean arrivals and the hold margins were read on run 07's final database, which has the same floorplan, pins and clock tree, and are marked so. Figures said to be measured on the final database were read in OpenROAD sessions that load it with the views' parasitics and SDC, as ``make views`` does. Figures that rest on the register-file macro's typical-only Liberty view are estimates and are marked so.
+The clock insertion delays, the Vt mix and the power figures come from run 08 (commit 8f219f6), whose final database was signed off. The pin map, the mean arrivals, the hold margins and the window of the clock-pin rule were read on run 07's final database, which has the same floorplan, pins and clock tree, and are marked so. Figures said to be measured on the final database were read in OpenROAD sessions that load it with the views' parasitics and SDC, as ``make views`` does. Figures that rest on the register-file macro's typical-only Liberty view are estimates and are marked so.
 
 Views
 -----
@@ -122,7 +122,7 @@ Every pin sits on a track of its layer at the die edge. Each edge holds its grou
 Clocks
 ------
 
-The block has two clocks, ``clk`` on port ``clk`` with a period of 1041.6 ps and ``aclk`` on port ``s_axi_aclk`` with 2083.2 ps. ``aclk`` is divided by two from ``clk`` outside the block and rises with every other edge of ``clk``. The block times the two as one synchronous family. Every path between them is a single-cycle path of ``clk`` and has no synchronizer, so both pins must be driven from one source with their rising edges aligned as described below. In scan shift both clocks run at 10 ns.
+The block has two clocks, ``clk`` on port ``clk`` with a period of 1041.6 ps and ``aclk`` on port ``s_axi_aclk`` with 2083.2 ps. ``aclk`` is divided by two from ``clk`` outside the block and rises with every other edge of ``clk``. The block times the two as one synchronous family. Every path between them is a single-cycle path of ``clk`` and has no synchronizer, so both pins must be driven from one source, with their rising edges placed as the clock-pin rule below says. In scan shift both clocks run at 10 ns.
 
 The insertion delays below are those of the clock insertion reports of ``make views`` on run 08's final database. The arrivals are of the rising edge at the register and macro clock pins, with the SDC's 5% derates, from an ideal edge at the clock pin. The Liberty columns are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin of each Liberty view, which OpenSTA writes without the derates. The ``clk`` pins are those of 8,975 flip-flops and the read clocks of the six macros.
 
@@ -168,7 +168,14 @@ The insertion delays below are those of the clock insertion reports of ``make vi
 
 Balance the clock of your registers that exchange data with the block's ports to the block's mean arrival, which the port budgets count from (see Port budgets).
 
-The block was closed with a ``BUFx2_ASAP7_75t_R`` driving each clock pin, as its SDC sets. The ``clk`` pin loads that driver with 15.0 fF against 1.0 fF on ``s_axi_aclk``, so the ``clk`` edge enters the tree slower (a transition of 122 ps at SS against 13 ps) and reaches its registers later. The paths between ``clk`` and ``aclk`` were closed with that offset. If both pins receive ideal edges at the same instant, the paths from ``clk`` to ``aclk`` registers miss hold by 38.5 ps at SS and 9.5 ps at FF. Either drive both pins as the SDC does, or deliver the ``clk`` edge at its pin later than the ``s_axi_aclk`` edge by an amount within the window below. The window was measured on the final database with ideal edges at both pins and the SDC's uncertainty.
+Clock-pin rule
+~~~~~~~~~~~~~~
+
+This is the block's only rule for its two clock pins. It holds for the release 1.0 database (run 08, commit 8f219f6), which these notes and the views describe: either drive both pins as the block's SDC does, with a ``BUFx2_ASAP7_75t_R`` on each pin whose inputs switch at the same instant, or deliver the ``clk`` edge at its pin later than the ``s_axi_aclk`` edge by an amount within the window below, at each corner.
+
+Each pin drives the first level of its tree directly, so the ``clk`` pin loads its driver with 15.0 fF against 1.0 fF on ``s_axi_aclk``. With the SDC's drivers the ``clk`` edge enters its tree slower (a transition of 122 ps at SS against 13 ps) and reaches its registers later, and the paths between ``clk`` and ``aclk`` were closed with that offset. If both pins receive ideal edges at the same instant, the paths from ``clk`` to ``aclk`` registers miss hold by 38.5 ps at SS and 9.5 ps at FF.
+
+The window was measured on run 07's final database with ideal edges at both pins, without a driver or an input transition, and with the SDC's uncertainty of 30 ps for setup and 8 ps for hold. Run 08's earliest and latest insertion delays differ from run 07's by at most 1.7 ps. The window was not measured again on run 08's database, so the crossing registers' own arrivals there were not compared with run 07's.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +195,8 @@ The block was closed with a ``BUFx2_ASAP7_75t_R`` driving each clock pin, as its
      - hold from ``u_regfile/dbg_data[39]`` to ``u_axi/dbg_data_high[7]``, and hold from ``u_axi/dbg_pending`` to ``u_seq/dbg_slot``
 
 Setup on the same crossings asks for at least 18.4 ps and allows up to 311.4 ps at SS, inside the window.
+
+The rule gives no transition band for the pins. The slower the edge that reaches a pin, the later that pin's tree. The window, measured with ideal edges, does not include that delay, these notes do not give it, and the Liberty views' clock arcs do not follow it (see Known limits). Where the edges that you deliver at the two pins are not sharp, or differ from each other, time the crossings flat with ``dfu.v``, the SPEF and your own clock drivers.
 
 Port budgets
 ------------
@@ -419,7 +428,7 @@ Known limits
 
 The register-file macro has a typical Liberty view only. The SDC derates it by 10% instead of 5%, and every power and drop figure that counts the macros is an estimate.
 
-The Liberty views were timed without drivers on the input pins and from ideal clock edges. Their clock tree arcs are single values that do not follow the transition at your clock pins, so where your clock edge is slow, time the block flat or allow for the difference.
+The Liberty views were timed without drivers on the input pins and from ideal clock edges. Their clock tree arcs are single values that do not follow the transition at your clock pins (see Clock-pin rule, under Clocks).
 
 In scan shift, ``scan_en`` is held at 1. OpenSTA with the kit's ``ICGx1_ASAP7_75t_R`` Liberty then passes only the falling clock edge through the block's clock gates, so in ``dfu_shift.sdc`` the reference registers were chosen among the ungated ones, ``u_regfile/tag_b_q[4]$_DFF_P_`` for ``clk`` and ``u_axi/s_axi_bvalid$_SDFFE_PP0P_`` for ``aclk``. The sign-off of run 07 timed every register in the shift mode and chose the same reference registers as in the functional mode.
 

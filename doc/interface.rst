@@ -209,7 +209,7 @@ Compare is quiet. It raises invalid only for a signaling NaN operand and raises 
 Traps
 ~~~~~
 
-``cmp_trap`` is high when ``cmp_flags`` AND the thread's trap enables is not zero. An operation that completes with ``cmp_trap`` high writes no register. Its flags and condition code are those of the result that it would have written. The operation uses the trap enables held in the TRAP_EN register in the cycle before its write-back edge (edge *t* + 10 for the add pipeline, *t* + *L* - 2 for multiply and divide, where *t* is the transfer edge).
+``cmp_trap`` is high when ``cmp_flags`` AND the thread's trap enables is not zero. An operation that completes with ``cmp_trap`` high writes no register. Its flags and condition code are those of the result that it would have written. The operation uses the trap enables held in the TRAP_EN register in the cycle before its write-back edge (edge *t* + 10 for the add pipeline, *t* + *L* - 2 for multiply and divide, where *t* is the transfer edge). A result that traps enters no queue.
 
 Registers and formats
 ~~~~~~~~~~~~~~~~~~~~~
@@ -312,11 +312,13 @@ A store request transfers at every edge at which ``st_valid`` is high, outside t
 AXI4-Lite slave
 ---------------
 
-The slave is clocked by ``s_axi_aclk`` and has 32-bit data and an 8-bit byte address. It takes one read and one write at a time, and reads and writes proceed independently.
+The slave is clocked by ``s_axi_aclk`` and has 32-bit data and an 8-bit byte address. Address bits 1:0 are ignored. It takes one read and one write at a time, and reads and writes proceed independently.
 
-Read. ``arready`` is a register that rises for one ``aclk`` cycle after the slave has seen ``arvalid`` and can serve the address, so an address transfers at the earliest one ``aclk`` cycle after ``arvalid`` rises. ``rvalid`` rises one ``aclk`` cycle after the address transfer, except for DBG_DATA_LO, which waits for the debug read (at most 8 ``aclk`` cycles). ``rvalid`` and ``rdata`` hold until ``rready``. ``arready`` stays low until the response has transferred.
+Read. ``arready`` is a register that rises for one ``aclk`` cycle after the slave has seen ``arvalid`` and can serve the address, so an address transfers at the earliest one ``aclk`` cycle after ``arvalid`` rises. ``rvalid`` is high in the cycle after the address transfer, except for DBG_DATA_LO, whose ``rvalid`` is high at most 8 ``aclk`` edges after it, since it waits for the debug read. ``rvalid`` and ``rdata`` hold until ``rready``. ``arready`` stays low until the response has transferred.
 
-Write. ``awready`` and ``wready`` rise together for one ``aclk`` cycle after the slave has seen both ``awvalid`` and ``wvalid``, and both transfer at that edge. ``bvalid`` rises one ``aclk`` cycle later and holds until ``bready``. Only byte lanes whose ``wstrb`` bit is set are written.
+Write. ``awready`` and ``wready`` rise together for one ``aclk`` cycle after the slave has seen both ``awvalid`` and ``wvalid``, and both transfer at that edge. ``bvalid`` is high in the cycle after the write transfer and holds until ``bready``. Only byte lanes whose ``wstrb`` bit is set are written.
+
+An address (for a write, the address and data) that waits while the previous response is pending transfers at the ``aclk`` edge after the one at which that response transfers, unless a reset holds it off.
 
 Responses: ``OKAY`` (0) for a mapped access, ``SLVERR`` (2) for a read of an unmapped address, a write to a read-only or unmapped address, and a debug read interrupted by a core reset. A failed read returns ``rdata`` = 0, and a failed write changes nothing.
 
@@ -341,12 +343,12 @@ Registers
      - TRAP_EN
      - RW
      - aclk
-     - bits 4:0 thread 0 trap enables, bits 12:8 thread 1 trap enables, in flag order; reset 0
+     - bits 4:0 thread 0 trap enables, bits 12:8 thread 1 trap enables, in flag order; other bits read 0 and ignore writes; reset 0
    * - 0x08
      - DBG_TAG
      - RW
      - aclk
-     - bits 6:0 the register that DBG_DATA_LO reads; reset 0
+     - bits 6:0 the register that DBG_DATA_LO reads; other bits read 0 and ignore writes; reset 0
    * - 0x10
      - DBG_DATA_LO
      - RO
@@ -356,7 +358,7 @@ Registers
      - DBG_DATA_HI
      - RO
      - aclk
-     - bits 63:32 from the last DBG_DATA_LO read; reset 0
+     - bits 63:32 from the last DBG_DATA_LO read answered ``OKAY``; reset 0
    * - 0x20, 0x24
      - CNT_ADD_T0, _T1
      - RO
@@ -383,9 +385,9 @@ Registers
      - core
      - edges at which ``iss_valid`` was high and no operation transferred
 
-Counters are 32 bits and wrap. An operation counts at the edge at which its ``cmp_valid`` rises (*t* + *L* - 1), the stall counter at the edge that it counts. Counters clear in a core reset. A counter read returns the value before the edge at which the address transfers. A write to TRAP_EN or DBG_TAG takes effect at the edge at which it transfers.
+Counters are 32 bits and wrap. An operation counts at the edge at which its ``cmp_valid`` rises (*t* + *L* - 1), the stall counter at the edge that it counts. Counters clear in a core reset. A read returns the register's value before the edge at which its address transfers. A write to TRAP_EN or DBG_TAG takes effect at the edge at which it transfers.
 
-Debug read. A read of DBG_DATA_LO asks the sequencer for one cycle of register-file copy A. The sequencer holds ``iss_ready`` low in one cycle and reads the register in that cycle's read slot, with the same visibility as an issue transfer at that edge. The data is then returned on the R channel. The register's value therefore reflects every write visible to an issue transfer at the edge at which ``iss_ready`` was held low.
+Debug read. A read of DBG_DATA_LO asks the sequencer for one cycle of register-file copy A. The sequencer holds ``iss_ready`` low in one cycle and reads the register in that cycle's read slot, with the same visibility as an issue transfer at that edge. It reads the register that DBG_TAG names after the edge at which ``iss_ready`` is held low for it. The data is then returned on the R channel. The register's value therefore reflects every write visible to an issue transfer at the edge at which ``iss_ready`` was held low.
 
 Resets
 ------
@@ -414,7 +416,7 @@ The block samples ``rst_n`` at even edges only (those at which ``aclk`` rises), 
    * - store requests
      - a request at edges *a*\ :sub:`0` to *a*\ :sub:`1` + 1 gets no ``st_data_valid``; requests from *a*\ :sub:`1` + 2 are answered normally
    * - AXI, core-domain registers
-     - held off: ``arready`` rises for DBG_DATA_LO or a counter only after an even edge at which ``rst_n`` is sampled high, so no such address transfers at edges *a*\ :sub:`0` + 2 to *a*\ :sub:`1`, and the first can transfer at *a*\ :sub:`1` + 2; a DBG_DATA_LO read whose ``rvalid`` has not risen by edge *a*\ :sub:`0` is answered with ``SLVERR`` in the cycle after *a*\ :sub:`0`
+     - held off: ``arready`` rises for DBG_DATA_LO or a counter only after an even edge at which ``rst_n`` is sampled high, so no such address transfers at edges *a*\ :sub:`0` + 2 to *a*\ :sub:`1`, and the first can transfer at *a*\ :sub:`1` + 2; a DBG_DATA_LO read whose ``rvalid`` is still low in the cycle before edge *a*\ :sub:`0` is answered with ``SLVERR`` in the cycle after *a*\ :sub:`0`
    * - register file
      - contents are kept; any write still queued at edge *a*\ :sub:`0` + 2 is discarded, so a register written in the 16 edges before it holds either its old or its new value
    * - counters

@@ -117,9 +117,9 @@ Clocks and resets
 
 The core clock is taken at 3:10 from the 3.2 GHz memory clock. ``aclk`` is divided by two outside the block and rises with every other edge of ``clk``, so the two are timed as one synchronous family and every path between them is a single-cycle path of ``clk``. No synchronizer is used.
 
-The top must deliver the rising edges of the two clocks at their pins within 20 ps of each other, either way. The transition at each pin must lie between 10 and 30 ps, over which the root buffer's delay at SS changes by up to 7.5 ps. The paths between the two clocks are closed for the offset and that spread. The SDC adds 28 ps to their uncertainty, 58 ps for setup and 36 ps for hold in both directions, since inter-clock uncertainty replaces the clocks' own 30 and 8 ps.
+The rule for driving the two clock pins depends on the clock trees of a built database, so it is given once, with the database that is handed over, in the Suwon-DFU integration notes, section Clocks. That database is release 1.0 (run 08, commit 8f219f6), whose pins drive their trees directly. The current flow, described below, builds other trees at the pins. No database that it builds has been signed off and released, and none has a clock-pin rule.
 
-Each clock pin drives one ``BUFx12`` root buffer placed at the pin, so the two pins present the same load and an outside driver or an ideal edge delays both trees alike. Below the root buffers the trees are built by the layout flow:
+In the current flow each clock pin drives one ``BUFx12`` root buffer placed at the pin, so the two pins present the same load, and an outside driver or an ideal edge delays both trees alike. Its constraints time the paths between the two clocks with 58 ps of setup and 36 ps of hold uncertainty in both directions. That is the clocks' own 30 and 8 ps, which inter-clock uncertainty replaces, plus 20 ps for an offset between the edges at the two pins and 8 ps for the root buffers' delay, which at SS changes by up to 7.5 ps between pin transitions of 10 and 30 ps. These are the margins to which the flow closes the crossings, not a rule for the top. Below the root buffers the trees are built by the layout flow:
 
 - Sinks are clustered and buffered by the tree builder. The six macros are taken off the tree while it is built and then hung on a buffer of their own, tapped from the level of the ``clk`` tree whose arrival lies nearest the mean register arrival.
 - Register leaves of ``clk`` that arrive more than 35 ps before the latest get delay cells up to 20 ps before it, which bounds the skew between clock-gate domains. A leaf buffer whose registers are all early is delayed at its input by ``BUFx2`` cells of 20 to 25 ps each at SS. Other early registers get a ``BUFx4`` of about 55 ps beside them, only where that keeps them below the latest arrival. The macro taps are set before the leaf delays, since they load the upper levels of the tree.

@@ -50,8 +50,45 @@ proc balance_net_loads {net} {
   return $loads
 }
 
+# Drive strength of a buffer master (BUFx12f_ASAP7_75t_R: 12), or 0 for any other cell
+proc balance_buffer_strength {master} {
+  if {[regexp {^BUFx(\d+)} $master -> strength]} {
+    return $strength
+  }
+  return 0
+}
+
+# Why a delay cell can't be taken away without leaving its registers on a weak or crowded driver,
+# or "" where it can. The cell before it must be a buffer at least as strong as the delay cell,
+# and must then drive at most twice its strength in loads (24 on a BUFx12, whose tree leaves
+# drive up to the cluster size of 12). In an eco trial on run 10's routed database, a delay cell
+# taken away hung 43 registers on the cell before it, which left them at 74.4 ps of clock slew at
+# TT against the limit of 60 ps; scaled by the load alone, 24 loads would come to about 42 ps.
+proc balance_shared_driver {cell input} {
+  set input_net [$input getNet]
+  if {$input_net eq "NULL"} {
+    return "no input net"
+  }
+  set upstream [$input_net getFirstOutput]
+  if {$upstream eq "NULL"} {
+    return "its input net has no cell driver"
+  }
+  set upstream_master [[[$upstream getInst] getMaster] getName]
+  set cell_master [[$cell getMaster] getName]
+  set strength [balance_buffer_strength $upstream_master]
+  if {$strength < max(1, [balance_buffer_strength $cell_master])} {
+    return "driven by $upstream_master, weaker than $cell_master or no buffer"
+  }
+  set merged [expr {[llength [balance_net_loads $input_net]] - 1 +
+                    [llength [balance_net_loads [[$cell findITerm Y] getNet]]]}]
+  if {$merged > 2 * $strength} {
+    return "$upstream_master would drive $merged loads"
+  }
+  return ""
+}
+
 # Move registers into [mean - below, mean + above]. Returns the number of cells removed and added.
-proc balance_clock_leaves {below above cell step} {
+proc balance_clock_leaves {below above cells step} {
   set block [ord::get_db_block]
   set arrivals [balance_register_arrivals]
   set values [lmap entry [dict values $arrivals] {lindex $entry 1}]
@@ -66,7 +103,8 @@ proc balance_clock_leaves {below above cell step} {
   }
 
   # Late registers: take away the delay cell that drives them, where every register that it
-  # drives stays above the window's low end without it
+  # drives stays above the window's low end without it, and where the cell before it can drive
+  # them as well (balance_shared_driver)
   set removed 0
   set seen {}
   dict for {name entry} $arrivals {
@@ -80,6 +118,11 @@ proc balance_clock_leaves {below above cell step} {
     if {[dict exists $seen $driver_name] || ![string match clkdly* $driver_name]} continue
     dict set seen $driver_name 1
     set input [$driver findITerm A]
+    set reason [balance_shared_driver $driver $input]
+    if {$reason ne ""} {
+      puts "Clock balance: $driver_name kept ($reason)"
+      continue
+    }
     set delay [expr {$arrival - [balance_pin_arrival $input]}]
     set loads [balance_net_loads $net]
     set fits 1
@@ -115,6 +158,17 @@ proc balance_clock_leaves {below above cell step} {
   dict for {net_name members} $groups {
     set last [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
     if {$last + $step > $high} continue
+    set cell ""
+    foreach candidate $cells {
+      if {2 * [balance_buffer_strength $candidate] >= [llength $members]} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq ""} {
+      puts "Clock balance: [llength $members] early registers on $net_name left, more than any cell may drive"
+      continue
+    }
     set xs {}
     set ys {}
     foreach member $members {
@@ -127,7 +181,7 @@ proc balance_clock_leaves {below above cell step} {
     set name clkbal_$added
     insert_buffer -buffer_cell $cell -net $net_name -load_pins [lmap member $members {lindex $member 2}] \
       -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-    puts [format "Clock balance: %s in front of %d registers from %.1f ps" $name [llength $members] \
+    puts [format "Clock balance: %s (%s) in front of %d registers from %.1f ps" $name $cell [llength $members] \
       [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]]
     incr added
   }

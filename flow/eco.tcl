@@ -107,7 +107,7 @@ set nets_before [net_signatures]
 # Balance the clk tree at its leaves first, so that the repairs see the new arrivals
 if {$balance_clock} {
   for {set pass 0} {$pass < $eco_clock_passes} {incr pass} {
-    if {![balance_clock_leaves $eco_clock_below $eco_clock_above $eco_clock_cell $eco_clock_step]} break
+    if {![balance_clock_leaves $eco_clock_below $eco_clock_above $eco_clock_cells $eco_clock_step]} break
   }
   report_corners
 }

@@ -113,15 +113,15 @@ The plan for release 1.1 (clock pins that the top can drive, scan chains within 
      - One transition figure for both pins leaves out the root buffers' dependence on it. In the SS Liberty a ``BUFx12`` into 23 fF takes 43.4 ps at 10 ps input transition and 67.6 ps at 80 ps, so pins driven at 80 and 20 ps add about 20 ps between the trees.
      - serious
      - The SDC adds the root buffers' spread over pin transitions of 10 to 30 ps (8 ps) to the inter-clock uncertainty, and the crossing check times the crossings with ideal edges at every pair of ends of that band (low and high on each pin). The band is not in the integration notes: they describe the release 1.0 database, which has no root buffers, and give no band for it.
-     - Run 10: the crossing check's four ideal-edge cases on the eco and final databases, which missed setup by up to 0.33 ps in the mixed cases (one pin at each end of the band). On the eco trial's database of run 10, not clean for other reasons, all five cases passed. Open.
+     - Run 11: the crossing check's four ideal-edge cases and the drivers' case on the eco and final databases, all passed (worst setup +9.65 ps, worst hold +4.07 ps, at FF with one pin at each end of the band). In run 10, before the eco, leakage and speed stages closed the crossings with the 8 ps once more, the mixed cases missed setup by up to 0.33 ps.
    * - 18
      - The 60 ps skew aim could not be shown at the clock tree or global route, and a miss standing as an open item would have blocked the release run, which allows none.
      - serious
      - Skew and hold-buffer counts are aims judged on the extraction after detailed route. A miss after three attempts is written in the README and the run record, and the release goes on if both improve on release 1.0. The hold-buffer check's bound is the count that the release reaches.
-     - Run 10: the run record's before-and-after table against run 08.
+     - Run 10: the run record's before-and-after table against run 08. Run 11: clock skew 68.5 ps and 1,423 hold buffers, against release 1.0's 73.3 ps and 4,274.
    * - 19
      - The integration notes' port-budget table, reference registers and flat-timing margins count from mean arrivals that the root buffers and the ``aclk`` balance move, so rewriting only the clock section would leave them stale. The handed-off ``dfu_func.sdc`` keeps the drivers, so it cannot serve as the ideal-edge check.
      - minor
-     - ``make views`` writes the figures that those tables count from (``scripts/integration_figures.tcl``: the reference registers, the mean arrivals at SS, TT and FF, and the worst slack by group for flat timing). The ideal-edge check reads the SDC with ``clock_pin_transition`` set, which puts ideal edges with a given transition on the clock pins in place of the drivers. No release 1.1 database has been signed off, so the integration notes' tables were not regenerated and are those of release 1.0.
-     - The ideal-edge check: run 10's crossing check. The tables: open, since no release 1.1 database exists.
+     - ``make views`` writes the figures that those tables count from (``scripts/integration_figures.tcl``: the reference registers, the mean arrivals at SS, TT and FF, and the worst slack by group for flat timing). The ideal-edge check reads the SDC with ``clock_pin_transition`` set, which puts ideal edges with a given transition on the clock pins in place of the drivers. No release 1.1 has been made (run 11's database passed sign-off but was not released, and its views were not written), so the integration notes' tables were not regenerated and are those of release 1.0.
+     - The ideal-edge check: the crossing check of runs 10 and 11. The tables: open, since no release 1.1 exists.
 

@@ -171,3 +171,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 95,513 placed, 1,406 hold buffers
      - 11,910 cells
      - 10_release_1_1_build.rst
+   * - release 1.1 flow with the eco stage's clock balance bounded by each driver's strength, eco fanout limit 48, hold swaps after the eco route
+     - 667720c, eco and later 630e3af
+     - every stage from an empty build folder to sign-off (SIGNOFF PASS, 29 passed; every own check passed; clock skew 68.5 ps)
+     - +5.0
+     - 0
+     - +2.75
+     - 0
+     - 0 router, 0 DRC
+     - 95,662 placed, 1,423 hold buffers
+     - 11,931 cells
+     - 11_eco_closure.rst

@@ -10,9 +10,11 @@ The picture is drawn by `flow/draw_layout.py` from the database named under it i
 
 The design is **signed off** at commit 8f219f6: `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` in a clean clone, from an empty build folder and without a pause, rebuilt every stage to a routed, filled GDS and ended `SIGNOFF PASS dfu: 29 passed` (signoff 1.6d), with every own check passing and `signoff/pending` empty (run 08, record in `runs/`). Before the Vt recovery, sign-off's timing and electrical checks on the eco stage's database passed (corners, parasitics, slack, electrical and clocks: setup SS +8.9 ps, hold FF +8.4 ps, no slew, capacitance or fanout violation), and the flow's slack equalled sign-off's on the 20 worst setup endpoints at SS and hold endpoints at FF within 0.1 ps on that database and 0.0 ps on the final one. The `[frozen]` check found the Vt recovery and speed stages resized 30,025 cells and added, removed or moved none, with no net rerouted. The RTL is frozen (see the specification, section Floorplan). The picture is of run 08's final database.
 
-Release 1.1 is in progress and not signed off. Commit 9837e91 and later change the constraints, the clock tree, the scan order, the route stage and the eco stage, and add the hold-buffer and crossing checks. The constraints add inter-clock uncertainty for a 20 ps offset between the clock pins and for the root buffers' spread over the pins' transition band. The clock tree puts a root buffer at each clock pin, places the macro clock taps before the mean register arrival, chooses the `aclk` balance from the crossing slacks at SS and FF, and places leaf delays at the leaf buffers' inputs. The scan chains stay within clock-gate domains and are walked nearest to nearest. The route stage repairs slew again after the timing repair. The eco stage tries flavour swaps first, drops the incremental route attempts, and repairs with a fanout limit of 80.
+Release 1.1 is in progress and not released. Commit 9837e91 and later change the constraints, the clock tree, the scan order, the route stage and the eco stage, and add the hold-buffer and crossing checks. The constraints add inter-clock uncertainty for a 20 ps offset between the clock pins and for the root buffers' spread over the pins' transition band. The clock tree puts a root buffer at each clock pin, places the macro clock taps before the mean register arrival, chooses the `aclk` balance from the crossing slacks at SS and FF, and places leaf delays at the leaf buffers' inputs. The scan chains stay within clock-gate domains and are walked nearest to nearest. The route stage repairs slew again after the timing repair. The eco stage tries flavour swaps first, drops the incremental route attempts, balances the routed `clk` tree at its leaves, repairs with a fanout limit of 48, and swaps flavours for hold after its route.
 
-Run 10 built the release 1.1 flow from an empty build folder: every stage at commit 1a40786, then the eco stage and later at 466ca94, after the first eco database had 53 pins over the slew limit on a 111-load net. Sign-off of the final database ended `SIGNOFF PASS dfu: 28 passed` (signoff 1.6d). Setup was +5.0 ps at SS and hold +5.4 ps at FF. The build has 1,406 hold buffers against release 1.0's 4,274, and power is 47.5 mW with 1.28 mW of leakage. Every own check passed except the crossing check, which missed by 0.33 ps in the ideal-edge cases with one pin at each end of the band. The clock skew is 84.1 ps, above release 1.0's 73.3 ps. Run 10 is therefore not the release. An eco trial on run 10's routed database, with a clock balance at the tree's leaves and a setup margin for the crossings (commits 1c0e256 and 9387fa6), brought sign-off's clock skew to 60.0 ps. It left hold, slew and clock-slew misses that the eco stage does not close yet. Record in `runs/10_release_1_1_build.rst`. Run 09 was the earlier trial, in `runs/09_release_1_1_trial.rst`.
+Run 10 built the release 1.1 flow from an empty build folder: every stage at commit 1a40786, then the eco stage and later at 466ca94, after the first eco database had 53 pins over the slew limit on a 111-load net. Sign-off of the final database ended `SIGNOFF PASS dfu: 28 passed` (signoff 1.6d). Setup was +5.0 ps at SS and hold +5.4 ps at FF. The build has 1,406 hold buffers against release 1.0's 4,274, and power is 47.5 mW with 1.28 mW of leakage. Every own check passed except the crossing check, which missed by 0.33 ps in the ideal-edge cases with one pin at each end of the band. The clock skew is 84.1 ps, above release 1.0's 73.3 ps. Run 10 is therefore not the release. An eco trial on run 10's routed database, with a clock balance at the tree's leaves and a setup margin for the crossings (commits 1c0e256 and 9387fa6), brought sign-off's clock skew to 60.0 ps. It left hold, slew and clock-slew misses, which run 11 below does not have. Record in `runs/10_release_1_1_build.rst`. Run 09 was the earlier trial, in `runs/09_release_1_1_trial.rst`.
+
+Run 11 ran `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` from an empty build folder: the stages through `route` at commit 667720c, then the eco stage and later at 630e3af, which changes only inputs of the eco stage. There the clock balance keeps each register on a driver sized for its loads, the repair's fanout limit is 48, and cells of hold paths move one flavour slower after the route where setup allows. The stages through `route` gave the same timing figures as run 10. Sign-off of the final database ended `SIGNOFF PASS dfu: 29 passed` (signoff 1.6d), and every own check passed, the crossing check included (worst setup +9.65 ps and hold +4.39 ps on the final database). Setup is +5.0 ps at SS. Hold is +21.1 ps at SS, +9.9 ps at TT and +2.8 ps at FF. No pin is over the slew limit (worst 316.6 ps at SS against 320 ps). The worst register clock slew at TT is 50.4 ps, and the clock skew is 68.5 ps (run 10: 84.1 ps, release 1.0: 73.3 ps). The build has 1,423 hold buffers, and power is 47.6 mW with 1.34 mW of leakage. Run 11 is not a release: it did not run at one commit, no run with `--release` compared it, and its views were not written, so the integration notes still describe release 1.0. Record in `runs/11_eco_closure.rst`; its final database is pictured in `runs/img/11_final.png`.
 
 ## Release 1.0
 
@@ -51,7 +53,7 @@ The test command is `make ci`. It runs the reference model's self-test, the MUL_
 
 Flow targets, in order: `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `stitch`, `place`, `cts`, `route`, `eco`, `leakage`, `speed`, `fill`, `final` (GDS) and `views`. Each stage saves its database under `build/dfu/` and is redone only when the content of its inputs changes. `build/` may be a link to a cache folder. `THREADS` sets the thread count (default 8); results repeat exactly only at a fixed count. A clean rebuild of release 1.0 on another machine of the same kind repeated run 08 exactly through the repair at global route, and differed slightly from detailed route on (setup at SS after detailed route -22.9 ps against -23.0 ps). The antenna repair in between changed nothing, so the difference arises in `detailed_route`. On this machine, runs of `detailed_route` at 12 and at 8 threads on the same database gave identical results through its first iteration, and a route stage at 3 threads repeated the 12-thread global route's timing (run 10 record). Later iterations were not compared.
 
-Every stage on the routed database opens it the way sign-off does, with the extracted parasitics of each corner read before the SDC, whose port budgets count from the clock arrivals at the time it is read. The `eco` stage closes the routed design on the route stage's extraction (`flow/eco.tcl`). It first measures the `clk` register arrivals at SS. If they spread beyond a window of 25 ps below and 20 ps above their mean, it balances the tree at its leaves (`flow/clock_balance.tcl`), which needs a new route. Leaf delay cells are taken away from late registers, and a `BUFx2` goes in front of early ones. Otherwise it first tries flavour swaps alone, which keep every footprint and wire: cells of setup paths under 5 ps and drivers of pins over the slew limit go to SLVT, and cells of hold paths under 2 ps go one flavour slower where their setup slack is at least 20 ps. If that leaves setup at 5 ps, hold met and no slew or capacitance violation, `6_eco.odb` is written at once and nothing is routed again. Otherwise the swaps are taken back, and timing and slew are repaired with buffers and resizing, with at most 80 loads on a driver, the new and resized cells are legalized around the locked others, and every net is routed again from the kept guides (`flow/eco_route.sh`). An incremental route that kept the other wires stopped on pins of kept nets without an access point (DRT-1231) in both attempts of run 08, so it is no longer tried. `flow/eco_close.tcl` then moves the cells of setup paths under 5 ps and the drivers of pins over the slew limit to SLVT. The `leakage` stage only swaps flavours and keeps closure, and the `speed` stage repeats the SLVT step for anything that the recovery left. The eco, leakage and speed stages close the paths between `clk` and `aclk` with 8 ps more setup uncertainty than the SDC. That margin covers the root buffers' spread, which the crossing check times at the ends of the clock pins' transition band. The margin is taken off where the flow's slack is compared with sign-off's.
+Every stage on the routed database opens it the way sign-off does, with the extracted parasitics of each corner read before the SDC, whose port budgets count from the clock arrivals at the time it is read. The `eco` stage closes the routed design on the route stage's extraction (`flow/eco.tcl`). It first measures the `clk` register arrivals at SS. If they spread beyond a window of 25 ps below and 20 ps above their mean, it balances the tree at its leaves (`flow/clock_balance.tcl`), which needs a new route. Leaf delay cells are taken away from late registers, only where the buffer before the cell is at least as strong and then drives at most twice its strength in loads. The smallest buffer that drives early registers within that bound goes in front of them. Otherwise it first tries flavour swaps alone, which keep every footprint and wire: cells of setup paths under 5 ps and drivers of pins over the slew limit go to SLVT, and cells of hold paths under 2 ps go one flavour slower where their setup slack is at least 20 ps. If that leaves setup at 5 ps, hold met and no slew or capacitance violation, `6_eco.odb` is written at once and nothing is routed again. Otherwise the swaps are taken back, and timing and slew are repaired with buffers and resizing, with at most 48 loads on a driver, the new and resized cells are legalized around the locked others, and every net is routed again from the kept guides (`flow/eco_route.sh`). An incremental route that kept the other wires stopped on pins of kept nets without an access point (DRT-1231) in both attempts of run 08, so it is no longer tried. `flow/eco_close.tcl` then moves the cells of setup paths under 5 ps and the drivers of pins over the slew limit to SLVT, and the cells of hold paths under 4 ps one flavour slower where their setup slack is at least 20 ps. The `leakage` stage only swaps flavours and keeps closure, and the `speed` stage repeats the SLVT step for anything that the recovery left. The eco, leakage and speed stages close the paths between `clk` and `aclk` with 8 ps more setup uncertainty than the SDC. That margin covers the root buffers' spread, which the crossing check times at the ends of the clock pins' transition band. The margin is taken off where the flow's slack is compared with sign-off's.
 
 `make signoff` rebuilds every stage that is out of date, from a clean checkout all the way to GDS. It then runs sign-off's timing and electrical checks on the closed database of the eco stage (`-D database=6_eco.odb --only corners,parasitics,slack,electrical,clocks`, into `build/signoff-eco`), the full `signoff run signoff/dfu.toml` on the final database (its `[frozen]` check compares it with `6_eco.odb`), and the project's own checks: the comparison of the flow's 20 worst setup endpoints at SS and hold endpoints at FF with sign-off's slack (`scripts/compare_slack.py`, 2 ps), on both databases; the floorplan check on the placed database (utilization, aspect ratio, halos, pin edges, macro orientation, scan flops, routing layers, M7 reservation); the scan shift simulation through all 16 chains and the four-state reset simulation of the final netlist; the Vt count; the check that no shape of the block lies on a reserved M7 track; the hold-buffer count by class (`scripts/count_hold_buffers.tcl`, which fails above the bound in `flow/settings/hold_buffers.tcl`); the crossing check (`scripts/check_crossings.sh`), which times every path between `clk` and `aclk` at SS and FF on the eco and the final database, once with the SDC's drivers and once for each pair of ends of the clock pins' transition band with ideal edges; and `scripts/own_check_faults.sh`, which feeds each own check a bad input that it must fail. It took 5 h 21 min to reach sign-off at 12 threads in run 08 (route 1.7 h, eco 2.1 h of which 49 minutes were the failed incremental attempts), and about 20 minutes more for the checks, so it runs outside CI. `SIGNOFF_ARGS` passes options to the sign-off command, such as `-j 12 --record` or `--release`.
 
@@ -71,12 +73,11 @@ Every stage on the routed database opens it the way sign-off does, with the extr
 
 The list of open items is `tb/pending`, which sign-off reads with the testbench; it is empty. What is left:
 
-- Release 1.1 has not been built in one uninterrupted `make signoff` at one commit. Run 10 ran its first stages at 1a40786 and its eco stage and later ones at 466ca94.
-- Crossings with ideal edges: in run 10, `scripts/check_crossings.sh` failed by 0.33 ps in the mixed cases of the band (10 ps at one clock pin and 30 ps at the other). The flow closes every path, the crossings included, to +5.0 ps with the SDC's drivers, and the mixed cases cost a crossing about 5.6 ps more. The SDC's 8 ps for the root buffers' spread stands in for the band in sessions that see only the drivers. The ideal-edge cases time the spread itself on top of that allowance. Since commit 1c0e256 the eco, leakage and speed stages close the crossings with 8 ps more setup uncertainty than the SDC. On the eco trial's database, which is not clean for other reasons, the crossing check then passed in all five cases: worst setup +11.0 ps, worst hold +3.7 ps (run 10 record, eco trial).
-- Clock skew: 84.1 ps at SS in run 10 (release 1.0: 73.3 ps; aim 60 ps), set by a few gate domains whose routed arrivals leave the bulk (425 to 470 ps). The `u_muldiv/u_round/finish_*` registers come at 408.8 ps, with no leaf delay. `u_muldiv/operand[90]` comes at 492.9 ps, behind three stacked leaf delays that the tree judged on placement parasitics. Three attempts at the aim are recorded (runs 09 and 10, and the leaf-input trial of the clock tree stage). Since commit 9387fa6 the eco stage balances the routed tree at its leaves. On run 10's routed database, sign-off's clock skew on the trial's final database was 60.0 ps. The same trial missed hold by 4.9 ps at FF, and 22 pins on a 70-load net missed the slew limit. It also failed sign-off's clock slew at TT: 74.4 ps on 43 registers whose delay cell was taken away. So that trial is not clean (run 10 record, eco trial).
-- Hold buffers that remain in run 10's final database: 588 on input ports, where the 5% derate on both the reference register's and the capture register's insertion delay (about 47 ps at SS, with no common-path credit for a port path) sets most of the hold requirement. There are also 347 on data paths between gate domains, 269 on scan links, 177 on crossings and 25 on macro inputs.
-- Margins of release 1.0 are thin: setup +5.0 ps at SS and hold +8.7 ps at FF. The IR drop of 1.99% leaves 0.07 mV and rests on the macro's typical-only view, counted at its Liberty power plus 1.5 mW a macro, so it is an upper bound for the specification's 1.5 mW.
-- The eco stage's swaps alone left pins over the slew limit every time: 38 on run 08's routed database, 75 on run 09's and 45 on run 10's. So each time the stage routed every net again (run 10: 4,008 s). In run 10, 53 of the 62 pins after the route stage lay on one net with 111 loads. A trial with the fanout limit at global route as well (stopped before detailed route) left 20 pins in the estimate against 34. The route stage does not have that limit yet.
+- Release 1.1 has not been built in one uninterrupted `make signoff` at one commit. Run 11 ran its stages through `route` at 667720c and the rest at 630e3af. The inputs of the stages through `route` are the same at both commits, and those stages gave run 10's timing figures again.
+- Clock skew: 68.5 ps at SS in run 11 (run 10: 84.1 ps; release 1.0: 73.3 ps; aim 60 ps). On the route stage's extraction the `clk` register arrivals ran from 407.9 to 491.7 ps, as in run 10. The eco stage's balance took 8 leaf delay cells away from late registers and put 11 buffers in front of early ones. It kept 6 delay cells: 5 are fed by a `BUFx2`, and 1 would have left a `BUFx4` driving 9 loads. The latest registers, at 491.7 ps, lie behind those cells. The eco trial on run 10's routed database took 14 delay cells away without that bound and reached 60.0 ps, but left 43 registers at 74.4 ps of clock slew at TT, over the 60 ps limit (run 10 record, eco trial).
+- Hold buffers that remain in run 11's final database: 592 on input ports, where the 5% derate on both the reference register's and the capture register's insertion delay (about 47 ps at SS, with no common-path credit for a port path) sets most of the hold requirement. There are also 348 on data paths between gate domains, 281 on scan links, 177 on crossings and 25 on macro inputs.
+- Margins are thin: setup +5.0 ps at SS and hold +8.7 ps at FF in release 1.0; in run 11, setup +5.0 ps at SS, hold +2.8 ps at FF, and 316.6 ps of slew against the 320 ps limit at SS. The IR drop of 1.99% leaves 0.07 mV and rests on the macro's typical-only view, counted at its Liberty power plus 1.5 mW a macro, so it is an upper bound for the specification's 1.5 mW.
+- The eco stage's swaps alone left pins over the slew limit every time: 38 on run 08's routed database, 75 on run 09's and 45 on run 10's. So each time the stage routed every net again (run 10: 4,008 s). In run 11 the swaps were not tried, since the clock balance needs a new route in any case (4,199 s). In run 10, 53 of the 62 pins after the route stage lay on one net with 111 loads. A trial with the fanout limit at global route as well (stopped before detailed route) left 20 pins in the estimate against 34. The route stage does not have that limit yet.
 - In the flow's shift-mode sessions the kit's stock clock-gate Liberty passes only the falling clock edge with scan_en at 1, so `dfu_shift.sdc` takes its port references from ungated registers, unlike sign-off.
 - Size: 97,111 placed cells against the earlier estimate of 48,000; the specification's section Size gives the plan by unit at MUL_DIGITS = 2.
 - The unit regions of the floorplan are not fenced, and the placer spreads the multiplier/divider into the spine (see the picture).

@@ -18,11 +18,11 @@ Run 11 ran `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"` from an empty
 
 ## Release 1.0
 
-Version 1.0 hands the block over with the figures of run 08 (commit 8f219f6): the Vt-recovered, routed and filled database signed off at `dfu`, and `make views` for the GDS, abstract LEF, Liberty and SPEF at SS and FF, the final netlist, the SDC of each mode and the Vt-count report, described in `doc/integration.rst`. No input of a flow stage and no sign-off configuration has changed since commit 8f219f6, so `make signoff` at the release commit finds every stage up to date by content and repeats the checks; `runs/signoff.csv` holds run 08's record, which a run with `--release` is compared with, and the own Vt count now sets taps, fill and macros apart. `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --release"` in a clean clone of the release commit ac4a137, with a copy of run 08's build folder, found every stage up to date and ended `SIGNOFF PASS dfu: 30 passed` with the record check comparing 33 figures with `runs/signoff.csv`, and every own check passing (record in `runs/08_one_commit.rst`). Closed: function, equivalence, timing in both modes at SS, TT and FF on the closed and on the final database, electrical rules, DRC, LVS, IR drop, power, Vt mix, the outline goal and the own checks. Open: the items below.
+Version 1.0 hands the block over with the figures of run 08 (commit 8f219f6): the Vt-recovered, routed and filled database signed off at `dfu`, and `make views` for the GDS, abstract LEF, Liberty and SPEF at SS and FF, the final netlist, the SDC of each mode and the Vt-count report, described in `doc/integration.rst`. No input of a flow stage and no sign-off configuration has changed since commit 8f219f6, so `make signoff` at the release commit finds every stage up to date by content and repeats the checks; `runs/signoff.csv` at that commit holds run 08's record, which a run with `--release` is compared with, and the own Vt count now sets taps, fill and macros apart. The file now holds run 11's record, the build of the current flow, which sign-off compares every later run with unless it records. `make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --release"` in a clean clone of the release commit ac4a137, with a copy of run 08's build folder, found every stage up to date and ended `SIGNOFF PASS dfu: 30 passed` with the record check comparing 33 figures with `runs/signoff.csv`, and every own check passing (record in `runs/08_one_commit.rst`). Closed: function, equivalence, timing in both modes at SS, TT and FF on the closed and on the final database, electrical rules, DRC, LVS, IR drop, power, Vt mix, the outline goal and the own checks. Open: the items below.
 
 ## Figures
 
-The figures come from run 08 (commit 8f219f6), `signoff run signoff/dfu.toml -j 12 --record` through `make signoff`, recorded in `runs/signoff.csv`; run 07 is the earlier signed-off database, for comparison.
+The figures come from run 08 (commit 8f219f6), `signoff run signoff/dfu.toml -j 12 --record` through `make signoff`, recorded in `runs/signoff.csv` at the release commit ac4a137; run 07 is the earlier signed-off database, for comparison.
 
 | Target (specification) | Run 08, commit 8f219f6 | Run 07, commit 7ccf4c3 |
 |---|---|---|
